@@ -59,6 +59,11 @@ set_keep_hierarchy -all -across
 
 # SOURCES
 if {$level eq "careen_l1d"} {
+    # The return gating above each bank keeps its borders, so that the AND-OR
+    # stays a chain of one stage a bank towards the centre, as the floorplan
+    # plans it. Flattened, it became one wide AND-OR at the centre, which drew
+    # every bank's response there and crowded the north strip.
+    set_keep_hierarchy -in_place l1d_top_return
     set_reset_inputs {rst_n axi_rst_n}
     read_rtl -top careen_l1d -blackbox l1d_bank {*}$sources
 } else {
