@@ -63,7 +63,8 @@
    "+test=way_disable +seed=6",
    "+test=directed_order +seed=7",
    "+test=directed_ecc +seed=8",
-   "+test=merge_buffer +seed=10"
+   "+test=merge_buffer +seed=10",
+   "+test=buffer_entries +seed=11"
   ]
  },
  "spec": "doc/specification.rst",

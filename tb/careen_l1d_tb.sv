@@ -2080,6 +2080,249 @@ class careen_l1d_bench;
     expect_error_counts("merge_buffer", 0, 0);
   endtask
 
+  // BUFFER ENTRIES
+
+  int burst_size;               // stores that an empty buffer takes before lsu_st_ready falls
+  int burst_set[$];             // lines of the current burst, in the order they were stored
+  int burst_way[$];
+  int fills_sent;
+
+  // Port 0 loads the bank in every cycle, so that a drain takes the array only when it is due
+  function void hold_bank(int bank);
+    int set;
+    int way;
+    set = rng.below(64);
+    way = rng.below(4);
+    set_load(0, address_of(set, bank, rng.below(8), model.lines[set][way].utag), 2'(rng.below(4)), rng.chance(30));
+    random_load(1, -1, bank);
+  endfunction
+
+  function void load_line(int bank, int set, int way);
+    set_load(0, address_of(set, bank, 0, model.lines[set][way].utag), 2'd3, 1'b0);
+  endfunction
+
+  // Stores to the listed lines, one a cycle, until lsu_st_ready falls, each line
+  // loaded in the next cycle. The list keeps the lines that were accepted.
+  task store_burst(int bank, bit whole, string label);
+    int accepted;
+    accepted = 0;
+    while (accepted < burst_set.size()) begin
+      hold_bank(bank);
+      if (accepted > 0) load_line(bank, burst_set[accepted - 1], burst_way[accepted - 1]);
+      if (whole) set_store(burst_set[accepted], bank, 0, 2'd3, burst_way[accepted], rng.next());
+      else set_store(burst_set[accepted], bank, rng.below(8), 2'(rng.below(4)), burst_way[accepted], rng.next());
+      step();
+      if (store_taken) accepted++;
+      if (!ready_store) break;
+    end
+    while (burst_set.size() > accepted) begin
+      void'(burst_set.pop_back());
+      void'(burst_way.pop_back());
+    end
+    if (burst_size == 0) begin
+      burst_size = accepted;
+      $display("buffer entries: an empty buffer took %0d stores before lsu_st_ready fell", accepted);
+    end else if (accepted != burst_size) begin
+      fail($sformatf("%s: an empty buffer took %0d stores before lsu_st_ready fell, the first one %0d", label,
+                     accepted, burst_size));
+    end
+  endtask
+
+  task quiet_eviction(int bank, int set, int way, string label);
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      hold_bank(bank);
+      set_evict(set, way);
+      step();
+      if (evict_taken) break;
+    end
+    if (!evict_taken) begin
+      fail($sformatf("%s: eviction of set %0h way %0d not accepted", label, set, way));
+      return;
+    end
+    for (int i = 0; i < 64 && model.evictions.size() > 0; i++) begin
+      hold_bank(bank);
+      step();
+    end
+    if (model.evictions.size() > 0) begin
+      fail($sformatf("%s: eviction of set %0h way %0d did not return", label, set, way));
+    end else if (last_eviction_latency != 9) begin
+      fail($sformatf("%s: eviction of set %0h way %0d took %0d cycles with every entry older than the age limit",
+                     label, set, way, last_eviction_latency));
+    end
+  endtask
+
+  // Every entry of a full buffer drains once it is older than 64 cycles, with a
+  // load on the bank in every cycle, so afterwards no eviction of its lines waits
+  task aged_drains(int bank, int fill_cycles);
+    string label;
+    label = $sformatf("aged drains bank %0d after %0d cycles of fills", bank, fill_cycles);
+    burst_set.delete();
+    burst_way.delete();
+    for (int k = 0; k < 32; k++) begin
+      burst_set.push_back(64 + k);
+      burst_way.push_back(0);
+    end
+    store_burst(bank, 1'b0, label);
+
+    // A fill every second cycle keeps drains from reading, so that every entry
+    // is older than twice the age limit when the buffer drains
+    for (int i = 0; i < fill_cycles; i++) begin
+      hold_bank(bank);
+      if (ready_fill) begin
+        int set;
+        set = 128 + fills_sent % 128;
+        set_fill(set, (fills_sent / 128) % 4, fresh_utag(set), random_line());
+      end
+      step();
+      if (fill_taken) fills_sent++;
+    end
+
+    for (int i = 0; i < (fill_cycles > 0 ? 0 : 64) + 2 * burst_set.size() + 16; i++) begin
+      hold_bank(bank);
+      step();
+    end
+    for (int k = burst_set.size() - 1; k >= 0; k--) quiet_eviction(bank, burst_set[k], burst_way[k], label);
+  endtask
+
+  // A store merged into a line, then a load of the line in each of the next three
+  // cycles, so that at least one of them finds the array free of drains
+  task merge_store(int bank, int set, int way, string label);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      hold_bank(bank);
+      set_store(set, bank, rng.below(8), 2'(rng.below(4)), way, rng.next());
+      step();
+      if (store_taken) break;
+    end
+    if (!store_taken) begin
+      fail($sformatf("%s: store to set %0h way %0d never accepted", label, set, way));
+      return;
+    end
+    for (int i = 0; i < 3; i++) begin
+      load_line(bank, set, way);
+      random_load(1, -1, bank);
+      step();
+    end
+  endtask
+
+  // Every entry is merged into while it is younger than the age limit, and loads
+  // of its line see the bytes of both stores. The first store to a line writes
+  // the whole doubleword, so that no byte of a wrongly merged pair passes unseen.
+  task merge_every_entry(int bank);
+    string label;
+    int line;
+    int last_set;
+    int last_way;
+    bit second;
+    label = $sformatf("merge into every entry of bank %0d", bank);
+
+    // Each line stored and merged into in the next cycle, until lsu_st_ready falls
+    line = 0;
+    second = 1'b0;
+    last_set = -1;
+    last_way = 0;
+    while (line < 32) begin
+      int set;
+      int way;
+      set = (7 * line + 11 * bank) % 64;
+      way = line % 4;
+      hold_bank(bank);
+      if (last_set >= 0) load_line(bank, last_set, last_way);
+      if (second) set_store(set, bank, rng.below(8), 2'(rng.below(4)), way, rng.next());
+      else set_store(set, bank, 0, 2'd3, way, rng.next());
+      step();
+      if (store_taken) begin
+        last_set = set;
+        last_way = way;
+        if (second) line++;
+        second = !second;
+      end
+      if (!ready_store) break;
+    end
+    idle(2 * burst_size + 64);
+
+    // The youngest entries of a full buffer, merged into once lsu_st_ready is back
+    burst_set.delete();
+    burst_way.delete();
+    for (int k = 0; k < 32; k++) begin
+      burst_set.push_back((7 * k + 11 * bank + 32) % 64);
+      burst_way.push_back((k + 1) % 4);
+    end
+    store_burst(bank, 1'b1, label);
+    for (int k = burst_set.size() - 1; k >= 0 && k >= burst_set.size() - 7; k--) begin
+      merge_store(bank, burst_set[k], burst_way[k], label);
+    end
+    idle(2 * burst_size + 64);
+  endtask
+
+  // A store waits in the buffer behind a load in every cycle until an eviction of
+  // its line makes it due. The drain reads in the cycle after the bank holds both
+  // the eviction and the entry, because the choice is registered, which is the
+  // third cycle after the eviction is accepted, or the fourth when the store is
+  // accepted with it. The write follows three cycles after the read, evict_clear
+  // two cycles after the write, evict_go one cycle later, and evict_data_valid
+  // five cycles after evict_go.
+  task waiting_eviction(int bank, int delay);
+    string label;
+    int set;
+    int way;
+    int expected;
+    label = $sformatf("waiting eviction bank %0d, %0d cycles after the store", bank, delay);
+    set = 120 + delay;
+    way = 1;
+    expected = (delay == 0) ? 15 : 14;
+
+    // The idle eviction fields carry the same set and another way in the cycle
+    // before the eviction, and the bank must take the way of the eviction itself
+    hold_bank(bank);
+    if (delay == 0) begin
+      evict_slot.set = 8'(set);
+      evict_slot.way = 2'(way ^ 1);
+    end
+    step();
+    for (int i = 0; i <= delay; i++) begin
+      hold_bank(bank);
+      if (i == 0) set_store(set, bank, rng.below(8), 2'(rng.below(4)), way, rng.next());
+      if (i == delay - 1) begin
+        evict_slot.set = 8'(set);
+        evict_slot.way = 2'(way ^ 1);
+      end
+      if (i == delay) set_evict(set, way);
+      step();
+      if (i == 0 && !store_taken) fail($sformatf("%s: store not accepted", label));
+    end
+    if (!evict_taken) begin
+      fail($sformatf("%s: eviction not accepted", label));
+      return;
+    end
+    for (int i = 0; i < 100 && model.evictions.size() > 0; i++) begin
+      hold_bank(bank);
+      step();
+    end
+    if (model.evictions.size() > 0) begin
+      fail($sformatf("%s: eviction did not return", label));
+    end else if (last_eviction_latency != expected) begin
+      fail($sformatf("%s: evict_data_valid came %0d cycles after the eviction, expected %0d", label,
+                     last_eviction_latency, expected));
+    end
+  endtask
+
+  task test_buffer_entries();
+    start();
+    fill_lines(0, 64, 4);
+    fill_lines(64, 64, 2);
+    idle(16);
+    burst_size = 0;
+    fills_sent = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      aged_drains(bank, 0);
+      aged_drains(bank, 104);
+      merge_every_entry(bank);
+      for (int delay = 0; delay < 4; delay++) waiting_eviction(bank, delay);
+    end
+    settle();
+    expect_error_counts("buffer_entries", 0, 0);
+  endtask
+
   // DIRECTED: ERROR CORRECTION
 
   task test_directed_ecc();
@@ -2345,6 +2588,7 @@ class careen_l1d_bench;
       "directed_ecc": test_directed_ecc();
       "ecc_sweep": test_ecc_sweep();
       "merge_buffer": test_merge_buffer();
+      "buffer_entries": test_buffer_entries();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();

@@ -571,7 +571,7 @@ package l1d_model_pkg;
       return count;
     endfunction
 
-    function void add_result(inout load_expect_t expect_entry, load_result_t result);
+    function void add_result(inout load_expect_t expect_entry, input load_result_t result);
       for (int i = 0; i < expect_entry.count; i++) begin
         if (expect_entry.results[i].hit == result.hit &&
             expect_entry.results[i].way == result.way &&
@@ -597,7 +597,7 @@ package l1d_model_pkg;
     endfunction
 
     // Hit results of one way's word, before and after pending drains
-    function void word_results(inout load_expect_t expect_entry, word_t word, int way,
+    function void word_results(inout load_expect_t expect_entry, input word_t word, int way,
                                int byte_address, int size, bit sign_extend, longint cycle);
       load_result_t result;
       bit [63:0] forward_bits;
