@@ -36,7 +36,7 @@ SCAN_BANK_REPORT ?= $(LAYOUT_BANK_DIR)/scan_chains.txt
 SCAN_TOP_REPORT ?= $(LAYOUT_TOP_DIR)/scan_chains.txt
 FLAT_CORNERS ?= SS FF
 
-.PHONY: checks cell-mix cell-mix-synth cell-mix-floorplan cell-mix-layout check-faults
+.PHONY: checks cell-mix cell-mix-synth cell-mix-floorplan cell-mix-layout strip-cuts check-faults
 
 checks: xcheck cell-mix scan-shift flat-timing
 
@@ -60,6 +60,13 @@ cell-mix-layout:
 	$(cell_mix) $(LAYOUT_BANK_DEF) --name cell_mix_layout_bank
 	$(cell_mix) $(LAYOUT_TOP_DEF) --name cell_mix_layout_flat --partition l1d_bank=$(LAYOUT_BANK_DEF) \
 	  --max-slvt-pct $(SLVT_MAX_PCT) --max-hold-area-pct $(HOLD_AREA_MAX_PCT)
+
+# NORTH STRIP CUTS
+# Nets across vertical cuts of the top's north strip, by their source, from
+# the top's global route.
+strip-cuts: build/pnr/top/10_global_route.stamp
+	openroad -exit scripts/strip_cuts.tcl
+	cat build/checks/strip_cuts.txt
 
 # FAULTS
 # Every check runs once on a bad input from tests/cases and must fail with
@@ -87,6 +94,8 @@ check-faults:
 	$(expect_failure) "scan: chain 0 bit" -- \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift-bank SCAN_NAME=faults/scan_shift_skipped \
 	  SCAN_BANK_NETLIST=tests/cases/scan_shift_skipped_flop.v SCAN_BANK_REPORT=tests/cases/scan_shift_skipped_flop.txt
+	$(expect_failure) "holds no careen_l1d" -- \
+	  env STRIP_DEF=tests/cases/cell_mix_no_rows.def STRIP_OUT=build/checks/faults/strip_cuts.txt openroad -exit scripts/strip_cuts.tcl
 	$(expect_failure) "flat_timing: missing inputs" -- \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing-func FLAT_NAME=faults/flat_timing \
 	  SIGNOFF_TOP_DIR=tests/cases/flat_timing_unrouted SIGNOFF_BANK_DIR=tests/cases/flat_timing_unrouted
