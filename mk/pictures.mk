@@ -30,5 +30,5 @@ $(PICTURE_DIR)/top_routed.png: build/pnr/top/12_finish.stamp build/pnr/bank/14_f
 
 # README PICTURE
 $(PICTURE_DIR)/careen_l1d_small.png: $(PICTURE_DIR)/top_routed.png
-	convert $< -resize $(SMALL_PICTURE_WIDTH)x $@
+	convert $< -resize $(SMALL_PICTURE_WIDTH)x -colors 64 PNG8:$@
 	test $$(stat -c %s $@) -le $(SMALL_PICTURE_MAX_BYTES)

@@ -8,9 +8,11 @@ set width [setting_from_env PICTURE_WIDTH 600]
 read_physical_libraries $extra_lefs
 read_def $def_file
 
-# Cells, macros and pins are drawn, without rows, nets or taps.
+# Cells, macros, pins and signal and clock wires are drawn, without rows,
+# taps, fill or the supply nets, whose mesh would cover the rest.
 save_image -width $width \
   -display_option {Rows/* false} \
-  -display_option {Nets/* false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
   $image_file
