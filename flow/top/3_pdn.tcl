@@ -29,18 +29,22 @@ set m6_offset [expr {$south_height / 2.0 - $m6_strap_pitch / 4.0}]
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset $m6_offset
 
 # MESH
+set m9_offset [expr {$m9_strap_pitch / 4.0}]
+set m7_offset [expr {$m9_offset + ($m9_strap_width - $m7_strap_width) / 2.0}]
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m9_strap_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4.0}]
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 4.0}]
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M5} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $m6_m9_cut_pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # BANK GRID
 # The halo keeps the strips' M6 straps off the banks' side edges, where they
 # otherwise stopped 0.064 um from the banks' own M6 and broke its spacing.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells $bank_master -halo $bank_grid_halo
-add_pdn_connect -grid bank -layers {M6 M9} -cut_pitch $m6_m9_cut_pitch
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 puts "supply pins off $supply_pin_layer removed: [keep_supply_pins_on $supply_pin_layer]"

@@ -66,8 +66,15 @@ set m8_strap_width 1.600
 set m8_strap_pitch 21.600
 set m9_strap_width 1.600
 set m9_strap_pitch 17.280
-set m6_m9_cut_pitch 0.114
+# M7 straps lie under the M9 straps and carry the stacks between M6 and M8,
+# since a via stack from M6 to M9 left M7 pads wider than M7's 0.64 um limit
+# on horizontal width. V6 cuts need 0.078 um of pitch to keep their spacing.
+set m7_strap_width 0.544
+set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
+# Rail vias to the M5 straps keep two cuts, so that their M2 pads end 5 nm
+# or more beyond the cuts and the routed V1s beside them may come closer.
+set rail_via_columns 2
 
 # PLACEMENT
 # M8 and M9 carry the supply mesh alone.
@@ -135,6 +142,9 @@ set repair_setup_margin 10
 set repair_slew_margin 20
 # Detailed routing took up to 12 ps of hold from what global route foretold.
 set repair_hold_margin 15
+
+# DETAILED ROUTE
+set rail_via_keepout 0.030
 
 # GLOBAL ROUTE
 set routing_adjustment 0.25
