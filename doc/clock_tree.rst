@@ -41,9 +41,9 @@ The top has 2,896 registers on ``clk``. Those in the north strip go to the leaf 
 =========== =========================== ===================================
 Group       Delay buffers               Registers
 =========== =========================== ===================================
-north 0-6   3, 4, 3, 2, 2, 2, 5         103, 40, 92, 655, 619, 272, 12
-south 0-7   2, 2, 2, 2, 2, 2, 3, 3      128, 128, 131, 137, 192, 131, 128, 128
-axi_clk     13                          59
+north 0-6   3, 4, 2, 1, 2, 4, 4         112, 40, 87, 696, 804, 51, 13
+south 0-7   2, 2, 2, 2, 2, 3, 3, 3      128, 128, 131, 153, 166, 131, 128, 128
+axi_clk     14                          59
 =========== =========================== ===================================
 
 Tap arrivals
@@ -54,26 +54,26 @@ The arrivals below are after detailed routing, from the router's extraction with
 ======= ========= ============== ========= ========= ========= ============== ========= =========
 Leaf    SS pin    SS bank regs   SS north  SS south  FF pin    FF bank regs   FF north  FF south
 ======= ========= ============== ========= ========= ========= ============== ========= =========
-0       210.8     325.2-369.0    358.4     362.4     141.2     211.9-236.8    222.9     233.3
-1       210.5     324.9-368.7    342.2     339.7     140.8     211.5-236.4    213.7     219.8
-2       210.0     324.4-368.3    348.5     340.3     140.4     211.1-236.0    217.0     219.9
-3       209.7     324.0-367.9    359.6     343.5     140.0     210.7-235.6    224.0     221.3
-4       208.8     323.1-367.0    359.8     349.5     138.7     209.4-234.3    223.3     223.8
-5       208.7     323.0-366.9    365.4     363.1     138.6     209.3-234.2    226.7     232.2
-6       209.6     324.0-367.9    353.4     363.4     139.5     210.2-235.1    220.6     232.8
-7       208.8     322.7-366.6    none      360.8     138.9     209.4-234.3    none      231.5
+0       206.8     321.4-365.2    345.6     335.9     137.0     207.8-232.7    214.1     216.1
+1       206.4     321.0-364.9    353.3     335.6     136.7     207.5-232.4    219.4     215.7
+2       204.8     319.4-363.2    330.6     334.8     135.2     206.0-230.9    203.2     214.6
+3       204.5     319.1-363.0    338.1     344.3     135.0     205.8-230.7    208.4     219.1
+4       203.9     318.5-362.3    354.0     344.8     134.2     205.0-229.9    218.4     219.0
+5       203.3     317.9-361.7    357.4     357.3     133.7     204.5-229.4    220.1     227.3
+6       203.4     318.0-361.8    345.8     356.7     134.3     205.1-230.0    214.8     227.4
+7       201.9     316.1-359.9    none      356.1     133.2     203.8-228.7    none      227.0
 ======= ========= ============== ========= ========= ========= ============== ========= =========
 
 ====================================== ============ ============ ===========
 Figure                                 SS           FF           Target
 ====================================== ============ ============ ===========
-insertion, latest register of clk      369.0 ps     236.8 ps     595 ps
-skew, registers of clk at both levels  46.3 ps      27.4 ps      100 ps
-top registers of clk, mean             356.9 ps     224.7 ps
-``axi_clk`` registers, mean            397.8 ps     231.8 ps
+insertion, latest register of clk      365.2 ps     232.7 ps     595 ps
+skew, registers of clk at both levels  49.2 ps      30.9 ps      100 ps
+top registers of clk, mean             346.0 ps     216.3 ps
+``axi_clk`` registers, mean            385.3 ps     223.3 ps
 ====================================== ============ ============ ===========
 
-- The routed trunks put the bank pins within 2.1 ps of each other at SS. Most of the skew is the bank's own spread of 44 ps between its earliest and latest register.
-- On the layout before (route-7), sign-off's timing check read every port register within 22 ps of its clock's mean (limit 62.5 ps).
-- ``axi_clk`` runs through buffers alone, while ``clk`` has long trunks. On route-8 the ``axi_clk`` registers arrive 40.9 ps after the mean of the top's ``clk`` registers at SS and 7.1 ps after at FF, which the timed paths between the two clocks absorb.
-- The top's flat timing across both levels, with the banks' own netlists and parasitics from sign-off (``make flat-timing``, route-8), is the measure of record: insertion 421.9 ps at SS and 260.1 ps at FF, skew 46.6 ps and 27.4 ps, and bank pin arrivals of 232.6 to 238.9 ps at SS and 156.1 to 161.7 ps at FF. The figures above come from the layout stage alone.
+- The routed trunks put the bank pins within 4.9 ps of each other at SS on route-11 (2.1 ps on route-8), the east half earlier. Most of the skew is the bank's own spread of 44 ps between its earliest and latest register.
+- On route-11, sign-off's clock check read every port register within 22.5 ps of its clock's mean at SS (limit 62.5 ps).
+- ``axi_clk`` runs through buffers alone, while ``clk`` has long trunks. On route-11 the ``axi_clk`` registers arrive 39.3 ps after the mean of the top's ``clk`` registers at SS and 7.0 ps after at FF, which the timed paths between the two clocks absorb.
+- The top's flat timing across both levels, with the sign-off netlists and parasitics of both levels (``make flat-timing``, route-11), is the measure of record: insertion 408.5 ps at SS and 264.3 ps at FF, skew 47.1 ps and 37.8 ps, and bank pin arrivals of 232.4 to 244.7 ps at SS and 155.2 to 165.1 ps at FF. The figures above come from the layout stage alone.

@@ -83,6 +83,28 @@ south        bits 64b to 64b+63 of ``fill_data`` and ``evict_data`` under bank b
 west         ``cfg_*``, ``axi_clk``, ``axi_rst_n``, ``scan_*``                                    M4
 ============ ==================================================================================== ======
 
+North strip wiring
+~~~~~~~~~~~~~~~~~~
+
+The banks take M2 to M6 under their outlines, so every horizontal wire of the top runs in the strips, on M2, M4 and M6. The plan sizes the north strip by the wires at its centre cut, and counts on a return AND-OR that is gated above each bank and chained towards the centre, so that each cut carries two ports' worth of return wires.
+
+``make strip-cuts`` (``scripts/strip_cuts.tcl``) counts the nets that cross vertical cuts of the strip in the top's global route, by the logic or port where each starts, with buffers followed back to their source. Flat synthesis had merged the eight gating stages into one wide AND-OR left of the centre, so the raw responses of banks 4 to 7 all crossed the centre cut (``runs/reports/strip_cuts_route8.txt``). Synthesis now keeps the borders of ``l1d_top_return``, one instance above each bank, and the chain stays as planned (``runs/reports/strip_cuts_route9.txt``, ``runs/reports/strip_cuts_route10.txt``):
+
+==================================== ========== ========== ==========
+Centre cut (x = 362.88 um)           route-8    route-9    route-10
+==================================== ========== ========== ==========
+nets crossing                        794        563        580
+raw responses of banks 4 to 7        289        10         11
+return chain (gated)                 0          130        146
+valid array                          259        190        214
+gcell edges over reserved capacity   63         26         52
+the same after the repair            37         18         33
+==================================== ========== ========== ==========
+
+Route-10 differs from route-9 only in the top's power grid (M7 straps under the M9 straps, two-cut rail vias), which moved placement and routing enough to change the counts. Route-11 shares route-10's global route and adds V1 keep-outs to the detailed route.
+
+The remaining edges lie mostly in the lowest rows of the strip, beside the banks' pin fields, and none is short of real tracks. Experiments that moved the valid array into a band of the strip are described in ``runs/top_route9.rst``; none was kept.
+
 Power grid
 ----------
 
@@ -96,6 +118,7 @@ bank M6          0.288   8.640     supply pins of the bank, 32 rows and 135 M6 t
 top M1           0.018   rows      rails in the strips
 top M5           0.120   7.776     strips only, half as dense as the bank to leave tracks to pins
 top M6           0.288   8.640     strips only, one pair centred in the 6.21 um south strip
+top M7           0.544   17.280    under the M9 straps, carries the stacks from M6 to M8
 top M8           1.600   21.600    mesh
 top M9           1.600   17.280    mesh and supply pins, four straps of each net over every bank
 ================ ======= ========= ================================================================
@@ -103,13 +126,14 @@ top M9           1.600   17.280    mesh and supply pins, four straps of each net
 - The M6 straps of VDD and VSS alternate every 4.32 um. Their offset puts the bank's clock pin midway between two of them.
 - The macro supply pins are M4 straps every 0.768 um across each macro. The bank's M5 straps run over the macros and take vias at every crossing.
 - The bank's rails are doubled on M2, and the straps take their vias from M2. A V1 straight from an M1 rail up the strap stack has no M2 end cap, and then breaks the corner spacing of V1 (V1.S.3) against the router's vias on cell pins.
-- The bank joins M1 to M2, M2 to M5 and M5 to M6. The top joins M1 to M5, M5 to M6, M6 to M9 and M8 to M9.
-- The top joins each bank by via stacks from the bank's M6 pins to the M9 straps (V6, V7, V8). Their cut pitch is 0.114 um, which meets V6 and V8 spacing at once. M8 and M9 join at the same pitch.
+- The bank joins M1 to M2, M2 to M5 and M5 to M6. The top joins M1 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9.
+- The top's rail vias to its M5 straps have no M2 rail above them, so their M2 pads end 5 nm past the cuts. M2 rails as in the bank took so many M2 tracks in the strips that global route ended 559 gcell edges over in a trial, so the top's detailed route instead keeps V1 out of a 30 nm margin around each rail via (``flow/top/11_detail_route.tcl``).
+- The top joins each bank from the bank's M6 pins to its own M7 straps, with V6 cuts at a pitch of 0.078 um, and M8 and M9 join at 0.114 um. Stacks straight from M6 to M9 left M7 pads 1.58 um wide, over M7's limit of 0.64 um on horizontal width (M7.W.2), and V6 cuts 34 nm apart (V6.S.1-2-3).
 - The top's grid keeps a halo of 0.5 um around every bank. Without it the strips' M6 straps stopped 0.064 um short of a bank's side edge and broke M6 spacing to the bank's own straps.
 - The grid generator also makes supply pins of the rail ends on the die edge. The scripts remove them, which leaves the bank's supply pins on M6 alone and the top's on M9.
 - Each supply net passes the connectivity check at both levels.
 
-The static drop is shared as 1.0% in a bank and 2.0% at the top. The sign-off IR check on the current routed bank, fed at its own M6 pins, gave 0.28% on VDD and 0.29% on VSS (``build/signoff/l1d_bank/ir``). It has not yet given a figure for the top, which is fed from bumps on M9.
+The static drop is shared as 1.0% in a bank and 2.0% at the top. The sign-off IR check on the current routed bank, fed at its own M6 pins, gave 0.28% on VDD and 0.29% on VSS (``build/signoff/l1d_bank/ir``). On route-11 the top's whole run read 1.60% on VDD and on VSS, fed at every one of its M9 pin shapes, since no bump map is given yet (``runs/top_route11.rst``).
 
 Taps
 ----
@@ -186,7 +210,7 @@ Top script         Step
 8_clock_tree       H-tree, taps, tap trees and delay buffers
 9_repair           port buffers, setup and hold repair at SS and FF
 10_global_route    global route, taps matched again on the routes, repair
-11_detail_route    detailed route on M2 to M7
+11_detail_route    V1 keep-outs around the rail vias, detailed route on M2 to M7
 12_finish          fill, final database, DEF and netlist, SPEF, timing and tap reports
 13_gds             GDS merge with the bank's layout
 ================== ===================================================================
@@ -197,7 +221,7 @@ Every stage from 5 on that changes the layout stops on a supply pin without its 
 
 The top reads the routed bank's abstract and its SS and FF timing models (``l1d_bank.lef``, ``l1d_bank_SS.lib``, ``l1d_bank_FF.lib``) once they exist, and the placed bank's (``l1d_bank_placed.*``) until then. ``BANK_NETLIST``, ``BANK_SDC``, ``BANK_OUT``, ``BANK_VIEW``, ``BANK_LEF``, ``BANK_LIB_SS``, ``BANK_LIB_FF``, ``BANK_GDS``, ``TOP_NETLIST``, ``TOP_SDC`` and ``TOP_OUT`` override the default paths.
 
-The pictures in this note are drawn from the routed DEFs by ``make pictures`` (``mk/pictures.mk``), which runs ``flow/common/picture.tcl`` in OpenROAD without a display. The script draws cells, macros and pins, and leaves out rows, nets and taps, so the wires do not show. The top reads the bank's abstract, so the banks are drawn as blocks.
+The pictures in this note are drawn from the routed DEFs by ``make pictures`` (``mk/pictures.mk``), which runs ``flow/common/picture.tcl`` in OpenROAD without a display. The script draws cells, macros, pins and the signal and clock wires, and leaves out rows, taps, fill and the supply nets, whose mesh would cover the rest. The top reads the bank's abstract, so the banks are drawn as blocks with their pins and obstructions, and the top's own M7 wires over them show.
 
 Checks
 ------
@@ -220,8 +244,8 @@ Level   WNS       TNS     Worst paths and cause
 ======= ========= ======= ==============================================================================
 bank    +105.3 ps 0 ps    the merge buffer's drain choice, ``entry_set`` to ``candidate_set`` (18 gates,
                           1,071 ps from the clock edge), then ``st_set`` pin to ``evict_clear`` (+111.7 ps)
-top     +93.1 ps  0 ps    ``rst_n`` pin to ``fill_ready`` pin (buffers from the north edge to the south),
-                          then stage t+1 from ``ld1_base`` to ``u_bank0/ld1_utag`` (+150.2 ps)
+top     +118.6 ps 0 ps    ``rst_n`` pin to ``fill_ready`` pin, then ``rst_n`` to the reset pins of
+                          ``u_bank7`` and ``u_bank0`` (+122.7 and +131.1 ps)
 ======= ========= ======= ==============================================================================
 
 Two things decide the top's worst paths:

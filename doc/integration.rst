@@ -76,15 +76,15 @@ The insertion target is 595 ps and the skew target 100 ps, both over every regis
 ======================================== ============== ============== ========
 Figure                                   SS             FF             Target
 ======================================== ============== ============== ========
-arrival at the bank clock pins           215.3-221.1    144.6-149.7
-bank's own tree (Liberty arcs)           114.0-158.2    70.5-95.6
-insertion, latest register of ``clk``    379.3          245.3          595
-skew, registers of ``clk``, both levels  50.0           30.2           100
-top registers of ``clk``, mean           365.5          232.0
-``axi_clk`` registers, mean              397.6          231.6
+arrival at the bank clock pins           201.9-206.8    133.2-137.0
+bank's own tree (Liberty arcs)           114.2-158.5    70.6-95.7
+insertion, latest register of ``clk``    365.2          232.7          595
+skew, registers of ``clk``, both levels  49.2           30.9           100
+top registers of ``clk``, mean           346.0          216.3
+``axi_clk`` registers, mean              385.3          223.3
 ======================================== ============== ============== ========
 
-All figures are in ps.
+All figures are in ps, from route-11. Flat timing of both levels on the sign-off netlists and parasitics (``make flat-timing``, route-11) reads an insertion of 408.5 ps at SS and 264.3 ps at FF and a skew of 47.1 ps and 37.8 ps.
 
 Power
 -----

@@ -28,5 +28,15 @@ route-6                       careen_l1d GDS              +102.3    0         +8
 route-7                       careen_l1d GDS              +94.6     0         +6.3            63        0      \-           top_signoff
 signoff-1                     careen_l1d timing, layout   +102.3    0         +6.9            \-        0      \-           top_signoff
 route-8                       careen_l1d GDS              +108.96   0         +6.9            \-        0      \-           top_signoff
-flat-1                        both       sign-off netlists +77.6    0         +0.2 (FF)       \-        \-     29,808.7     top_signoff
+flat-1                        both       sign-off netlist +77.6     0         +0.2 (FF)       \-        \-     29,808.7     top_signoff
+synth-22-chain                careen_l1d synthesis        -132      -7,563    \-              \-        \-     1,712.6      top_route9
+route-9                       careen_l1d GDS              +112.0    0         +13.7           26 (18)   0      \-           top_route9
+flat-2                        both       layout netlists  +112.9    0         +13.6 (FF)      \-        \-     \-           top_route9
+flat-3                        both       sign-off netlist +116.0    0         +12.4 (FF)      \-        \-     29,771.5     top_route9
+signoff-2                     careen_l1d full sign-off    +133.9    0         +12.6           \-        4,196  2,720.4      top_route11
+route-10                      careen_l1d GDS              +128.4    0         +2.8            52 (33)   0      \-           top_route11
+route-11                      careen_l1d GDS              +136.3    0         +2.8            52 (33)   0      \-           top_route11
+signoff-5                     l1d_bank   full sign-off    +93.4     0         +17.4 (FF)      0         0      3,381.4      top_route11
+signoff-3                     careen_l1d full sign-off    +127.9    0         +3.8            \-        1      2,694.5      top_route11
+flat-4                        both       sign-off netlist +116.0    0         +3.8 (FF)       \-        \-     29,745.6     top_route11
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================

@@ -13,3 +13,5 @@ careen_l1d 100% (703)     99.1%             10,693 and 8 banks          725.760 
 ========== ============== ================= =========================== ==================== ============
 
 The two branches left at the top are the saturation of the ERR_COUNT counters, which needs 65,535 error events and no run of the bench reaches. The outlines are the ones that 53% starting utilization gives the bank at its frozen cell count, and the 4:1 die built from eight banks on their pitch with the 24 um and 6 um strips (Careen-L1D floorplan, Outline).
+
+The RTL has not changed since. Synthesis of the top later kept the borders of the return gating (commit 0e750dd), which took the top from 10,693 to 11,952 cells with the same RTL and the same outline, and the testbench gained the ``buffer_entries`` run.

@@ -1,32 +1,32 @@
 # Careen-L1D
 
-Careen-L1D is the 64 KB, four-way, sum-addressed L1 data cache of one server core, in ASAP7 at 800 MHz. It serves two loads and one store a cycle from the load-store unit, takes 512-bit line fills and returns evictions on the L2 side, and has AXI4-Lite registers for way disable, error log and error injection. It is built as eight identical hardened bank partitions (`l1d_bank`, six SRAM macros each, 48 in all) under the top level `careen_l1d`, about 171,000 cells before placement.
+Careen-L1D is the 64 KB, four-way, sum-addressed L1 data cache of one server core, in ASAP7 at 800 MHz. It serves two loads and one store a cycle from the load-store unit, takes 512-bit line fills and returns evictions on the L2 side, and has AXI4-Lite registers for way disable, error log and error injection. It is built as eight identical hardened bank partitions (`l1d_bank`, six SRAM macros each, 48 in all) under the top level `careen_l1d`, about 173,000 cells after synthesis.
 
 ![Careen-L1D, routed](doc/images/careen_l1d_small.png)
 
-**Status: not signed off.** The bank partition `l1d_bank` gives SIGNOFF PASS in a whole run. The top `careen_l1d` has no finished whole run on its final layout: two tries were ended by the machine running out of memory during the mutant proofs, after every check that had reported passed (drc, rtl, mutants, levels and record had not). The project's own open items stand in `signoff/pending`.
+**Status: not signed off.** The bank partition `l1d_bank` gives SIGNOFF PASS in a whole run. The top `careen_l1d` gives SIGNOFF OPEN in a whole run on its final layout (route-11): 28 checks pass, and drc stays open on one corner-spacing fault of M3 beside bank 6 in the deck's sampled windows. The top's whole run took 108 minutes at two cores, alone on the machine, because its mutant proofs take about 15 GB each. The project's own open items and the sign-off misses stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 0.63 V, 100 C | 1.25 ns | flat across both levels: setup slack +77.6 ps at SS, +221.5 ps at FF | `make flat-timing` on route-8 |
-| Clock `axi_clk` | 2.5 ns, synchronous half rate | timed with `clk` in the same runs, no failing path | sign-off slack check, route-8 |
-| Hold at SS and FF, 10 ps uncertainty | met | flat: +20.0 ps at SS, +0.2 ps at FF | `make flat-timing` on route-8 |
-| Cross-boundary hold | met | top to bank +58.3 ps, bank to top +34.4 ps at FF | `make flat-timing` on route-8 |
-| Modes | func and shift | both timed; shift hold as func, setup +7,752 ps | `make flat-timing` on route-8 |
-| Clock insertion across both levels | at most 595 ps | 421.9 ps at SS, 260.1 ps at FF | `make flat-timing` on route-8 |
-| Clock skew across both levels | at most 100 ps | 46.6 ps at SS, 27.4 ps at FF | `make flat-timing` on route-8 |
+| Clock `clk` at SS, 0.63 V, 100 C | 1.25 ns | flat across both levels: setup slack +116.0 ps at SS, +273.3 ps at FF | `make flat-timing` on route-11 |
+| Clock `axi_clk` | 2.5 ns, synchronous half rate | timed with `clk` in the same runs, no failing path | sign-off slack check, route-11 |
+| Hold at SS and FF, 10 ps uncertainty | met | flat: +9.4 ps at SS, +3.8 ps at FF (both from `scan_in[9]` to an `axi_clk` register) | `make flat-timing` on route-11 |
+| Cross-boundary hold | met | top to bank +60.6 ps, bank to top +34.5 ps at FF | `make flat-timing` on route-11 |
+| Modes | func and shift | both timed; shift hold as func, setup +7,745.9 ps | `make flat-timing` on route-11 |
+| Clock insertion across both levels | at most 595 ps | 408.5 ps at SS, 264.3 ps at FF | `make flat-timing` on route-11 |
+| Clock skew across both levels | at most 100 ps | 47.1 ps at SS, 37.8 ps at FF | `make flat-timing` on route-11 |
 | Load latency | 5 cycles, ECC flags 1 later | checked in every bench run | `make bench` |
-| Throughput | load_rate 2.0, store_rate 1.0 | 2.000 and 1.000 | workload run, bank sign-off run |
-| Hold buffers | under 10% of cell area | 2.33% of 29,809 um2 (10,521 cells) | `make cell-mix-layout` on route-8 |
-| SLVT cells | at most 32% | 1.20% of 203,281 placed cells | `make cell-mix-layout` on route-8 |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.28%; top passes its 2.0% | bank sign-off run; top run `--only timing,layout,decks` |
+| Throughput | load_rate 2.0, store_rate 1.0 | 2.000 and 1.000 | workload run, both levels' sign-off runs |
+| Hold buffers | under 10% of cell area | 2.31% of 29,746 um2 (10,439 cells) | `make cell-mix-layout` on route-11 |
+| SLVT cells | at most 32% | 1.14% of 203,561 placed cells | `make cell-mix-layout` on route-11 |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.28%; top 1.60%, fed at all its M9 pin shapes (no bump map yet) | both levels' sign-off runs |
 | Starting utilization of the bank | 53% | 52.97% | `make cell-mix-floorplan` |
-| Scan | every chain shifts | 10 chains (8 x 3,795, 2,896 and 59 flops), no mismatch | `make scan-shift` |
-| Cells | about 20,000 a bank, 12,000 at the top | 20,083 a bank, 10,693 at the top after synthesis | `make synth-bank synth-top` |
+| Scan | every chain shifts | 10 chains (8 x 3,795, 2,896 and 59 flops), no mismatch | `make scan-shift` on route-11 |
+| Cells | about 20,000 a bank, 12,000 at the top | 20,083 a bank, 11,952 at the top after synthesis | `make synth-bank synth-top` |
 
-SRAM timing, power and IR figures rest on the macros' typical-only views, with a 10% derate at SS and FF, and are estimates. The figures come from the layouts of commit 2a2507b (route-8), which the flow rebuilt byte for byte in a clean checkout.
+SRAM timing, power and IR figures rest on the macros' typical-only views, with a 10% derate at SS and FF, and are estimates. The figures come from the layouts of commit e1cf150 (route-11), which the flow rebuilt in a clean checkout with the same DEFs, timing views and GDS shapes (the GDS differ only in their time stamps), and the sign-off netlists and parasitics of its whole runs; runs/index.rst lists every run. The deck of the sign-off command runs on 278 of the top's 1,387 windows, so a fault outside them would not be seen.
 
 ## Building
 
@@ -36,6 +36,7 @@ The project needs the `signoff` command, the ASAP7 kit in `$FLOW_HOME/platforms/
 |---|---|
 | `make ci` | the test command: lock, bench at both levels, mutants, synthesis, equivalence, placement of both levels, floorplan checks, early sign-off and the project's own checks |
 | `make route-bank route-top` | every stage of both levels to GDS, each redone only when its inputs' content changes |
+| `make strip-cuts` | nets across vertical cuts of the top's north strip, by their source |
 | `make signoff` | both levels from a clean build to GDS, the sign-off command at each level, then the project's own checks |
 | `make handoff` | the hand-off views in `build/handoff` |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
