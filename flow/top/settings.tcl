@@ -145,6 +145,12 @@ set repair_hold_margin 15
 
 # DETAILED ROUTE
 set rail_via_keepout 0.030
+# Routing is blocked in a band this wide outside each bank edge on the
+# layers the bank draws on, but for the bank's pins on that layer and this
+# margin round them.
+set bank_edge_band 0.040
+set bank_edge_band_layers {M2 M3 M4 M5 M6}
+set bank_edge_pin_margin 0.100
 
 # GLOBAL ROUTE
 set routing_adjustment 0.25
