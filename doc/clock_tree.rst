@@ -54,26 +54,26 @@ The arrivals below are after detailed routing, from the router's extraction with
 ======= ========= ============== ========= ========= ========= ============== ========= =========
 Leaf    SS pin    SS bank regs   SS north  SS south  FF pin    FF bank regs   FF north  FF south
 ======= ========= ============== ========= ========= ========= ============== ========= =========
-0       206.8     321.4-365.2    345.6     335.9     137.0     207.8-232.7    214.1     216.1
-1       206.4     321.0-364.9    353.3     335.6     136.7     207.5-232.4    219.4     215.7
-2       204.8     319.4-363.2    330.6     334.8     135.2     206.0-230.9    203.2     214.6
-3       204.5     319.1-363.0    338.1     344.3     135.0     205.8-230.7    208.4     219.1
-4       203.9     318.5-362.3    354.0     344.8     134.2     205.0-229.9    218.4     219.0
-5       203.3     317.9-361.7    357.4     357.3     133.7     204.5-229.4    220.1     227.3
-6       203.4     318.0-361.8    345.8     356.7     134.3     205.1-230.0    214.8     227.4
-7       201.9     316.1-359.9    none      356.1     133.2     203.8-228.7    none      227.0
+0       208.6     323.2-367.0    347.4     337.7     138.4     209.2-234.1    215.5     217.5
+1       208.2     322.8-366.6    355.3     337.3     138.0     208.8-233.7    220.9     217.1
+2       205.1     319.7-363.6    330.8     335.1     135.2     206.0-230.9    203.1     214.7
+3       204.8     319.4-363.3    338.4     347.8     135.0     205.8-230.7    208.4     221.6
+4       204.7     319.3-363.2    354.9     345.6     134.9     205.7-230.6    219.1     219.7
+5       204.1     318.7-362.5    358.2     358.0     134.4     205.2-230.1    220.8     227.9
+6       204.5     319.1-362.9    346.8     357.8     135.1     205.9-230.9    215.6     228.3
+7       202.8     317.0-360.9    none      357.1     133.9     204.5-229.4    none      227.8
 ======= ========= ============== ========= ========= ========= ============== ========= =========
 
 ====================================== ============ ============ ===========
 Figure                                 SS           FF           Target
 ====================================== ============ ============ ===========
-insertion, latest register of clk      365.2 ps     232.7 ps     595 ps
-skew, registers of clk at both levels  49.2 ps      30.9 ps      100 ps
-top registers of clk, mean             346.0 ps     216.3 ps
+insertion, latest register of clk      367.0 ps     234.1 ps     595 ps
+skew, registers of clk at both levels  50.0 ps      32.3 ps      100 ps
+top registers of clk, mean             347.0 ps     216.9 ps
 ``axi_clk`` registers, mean            385.3 ps     223.3 ps
 ====================================== ============ ============ ===========
 
-- The routed trunks put the bank pins within 4.9 ps of each other at SS on route-11 (2.1 ps on route-8), the east half earlier. Most of the skew is the bank's own spread of 44 ps between its earliest and latest register.
-- On route-11, sign-off's clock check read every port register within 22.5 ps of its clock's mean at SS (limit 62.5 ps).
-- ``axi_clk`` runs through buffers alone, while ``clk`` has long trunks. On route-11 the ``axi_clk`` registers arrive 39.3 ps after the mean of the top's ``clk`` registers at SS and 7.0 ps after at FF, which the timed paths between the two clocks absorb.
-- The top's flat timing across both levels, with the sign-off netlists and parasitics of both levels (``make flat-timing``, route-11), is the measure of record: insertion 408.5 ps at SS and 264.3 ps at FF, skew 47.1 ps and 37.8 ps, and bank pin arrivals of 232.4 to 244.7 ps at SS and 155.2 to 165.1 ps at FF. The figures above come from the layout stage alone.
+- The routed trunks put the bank pins within 5.8 ps of each other at SS on route-12 (4.9 ps on route-11, 2.1 ps on route-8), the east half earlier. Most of the skew is the bank's own spread of 44 ps between its earliest and latest register.
+- On route-12, sign-off's clock check read every port register within 23.8 ps of its clock's mean at SS (limit 62.5 ps).
+- ``axi_clk`` runs through buffers alone, while ``clk`` has long trunks. On route-12 the ``axi_clk`` registers arrive 38.3 ps after the mean of the top's ``clk`` registers at SS and 6.4 ps after at FF, which the timed paths between the two clocks absorb.
+- The top's flat timing across both levels, with the sign-off netlists and parasitics of both levels (``make flat-timing``, route-12), is the measure of record: insertion 409.4 ps at SS and 265.5 ps at FF, skew 48.2 ps and 39.3 ps, and bank pin arrivals of 232.2 to 245.7 ps at SS and 154.8 to 166.0 ps at FF. The figures above come from the layout stage alone.

@@ -101,7 +101,7 @@ gcell edges over reserved capacity   63         26         52
 the same after the repair            37         18         33
 ==================================== ========== ========== ==========
 
-Route-10 differs from route-9 only in the top's power grid (M7 straps under the M9 straps, two-cut rail vias), which moved placement and routing enough to change the counts. Route-11 shares route-10's global route and adds V1 keep-outs to the detailed route.
+Route-10 differs from route-9 only in the top's power grid (M7 straps under the M9 straps, two-cut rail vias), which moved placement and routing enough to change the counts. Route-11 and route-12 share route-10's global route; route-11 adds V1 keep-outs to the detailed route, and route-12 the bands along the bank edges.
 
 The remaining edges lie mostly in the lowest rows of the strip, beside the banks' pin fields, and none is short of real tracks. Experiments that moved the valid array into a band of the strip are described in ``runs/top_route9.rst``; none was kept.
 
@@ -128,12 +128,13 @@ top M9           1.600   17.280    mesh and supply pins, four straps of each net
 - The bank's rails are doubled on M2, and the straps take their vias from M2. A V1 straight from an M1 rail up the strap stack has no M2 end cap, and then breaks the corner spacing of V1 (V1.S.3) against the router's vias on cell pins.
 - The bank joins M1 to M2, M2 to M5 and M5 to M6. The top joins M1 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9.
 - The top's rail vias to its M5 straps have no M2 rail above them, so their M2 pads end 5 nm past the cuts. M2 rails as in the bank took so many M2 tracks in the strips that global route ended 559 gcell edges over in a trial, so the top's detailed route instead keeps V1 out of a 30 nm margin around each rail via (``flow/top/11_detail_route.tcl``).
+- The bank's abstract obstructs each of its layers up to its outline. The router keeps line and end spacing to such an obstruction but not corner spacing, and on route-11 a top-level M3 wire ended 13 nm above bank 6's north edge, diagonally from the bank's own M3, where M3.S.6 asks 20 nm. The top's detailed route therefore blocks a 40 nm band just outside every bank edge on M2 to M6, with a gap 0.1 um wider on each side than each of the bank's pins on that layer (608 pieces on route-12).
 - The top joins each bank from the bank's M6 pins to its own M7 straps, with V6 cuts at a pitch of 0.078 um, and M8 and M9 join at 0.114 um. Stacks straight from M6 to M9 left M7 pads 1.58 um wide, over M7's limit of 0.64 um on horizontal width (M7.W.2), and V6 cuts 34 nm apart (V6.S.1-2-3).
 - The top's grid keeps a halo of 0.5 um around every bank. Without it the strips' M6 straps stopped 0.064 um short of a bank's side edge and broke M6 spacing to the bank's own straps.
 - The grid generator also makes supply pins of the rail ends on the die edge. The scripts remove them, which leaves the bank's supply pins on M6 alone and the top's on M9.
 - Each supply net passes the connectivity check at both levels.
 
-The static drop is shared as 1.0% in a bank and 2.0% at the top. The sign-off IR check on the current routed bank, fed at its own M6 pins, gave 0.28% on VDD and 0.29% on VSS (``build/signoff/l1d_bank/ir``). On route-11 the top's whole run read 1.60% on VDD and on VSS, fed at every one of its M9 pin shapes, since no bump map is given yet (``runs/top_route11.rst``).
+The static drop is shared as 1.0% in a bank and 2.0% at the top. The sign-off IR check on the current routed bank, fed at its own M6 pins, gave 0.28% on VDD and 0.29% on VSS (``build/signoff/l1d_bank/ir``). On route-12 the top's whole run read 1.60% on VDD and on VSS, fed at every one of its M9 pin shapes, since no bump map is given yet (``runs/top_route12.rst``).
 
 Taps
 ----
@@ -204,16 +205,16 @@ Bank script        Step
 
 The top runs stages 8 to 13. The H-tree and the tap matching are described in *Careen-L1D clock tree*.
 
-================== ===================================================================
+================== =========================================================================================
 Top script         Step
-================== ===================================================================
+================== =========================================================================================
 8_clock_tree       H-tree, taps, tap trees and delay buffers
 9_repair           port buffers, setup and hold repair at SS and FF
 10_global_route    global route, taps matched again on the routes, repair
-11_detail_route    V1 keep-outs around the rail vias, detailed route on M2 to M7
+11_detail_route    V1 keep-outs around the rail vias, bands along the bank edges, detailed route on M2 to M7
 12_finish          fill, final database, DEF and netlist, SPEF, timing and tap reports
 13_gds             GDS merge with the bank's layout
-================== ===================================================================
+================== =========================================================================================
 
 The top repairs setup to a 10 ps margin and hold to 15 ps, because detailed routing took up to 12 ps of hold from what global route foretold.
 

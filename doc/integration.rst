@@ -3,7 +3,7 @@ Careen-L1D integration
 
 Careen-L1D is delivered as one hard block, ``careen_l1d``, of 725.760 x 180.900 um in ASAP7. It holds eight placed copies of the hardened bank ``l1d_bank`` (``u_bank0`` to ``u_bank7``) in one row between a north and a south strip. The load-store interface is on the north edge, the fill and eviction buses on the south edge, and AXI4-Lite and scan on the west edge. Signals route on M2 to M7 over the rails on M1, and M8 and M9 carry the supply mesh. The floorplan and clock tree are described in *Careen-L1D floorplan* and *Careen-L1D clock tree*, and the ports in *Careen-L1D interface*.
 
-Neither level is signed off yet. The bank's last sign-off run gave ``SIGNOFF OPEN`` with the mutant score open (``build/signoff/l1d_bank.whole.log``). The top's last whole sign-off run was made on an earlier top layout, and had failed its design, structure and crossings checks where its log ends (``build/signoff/careen_l1d.full.log``).
+Both levels give ``SIGNOFF PASS`` in a whole run of the sign-off command on their final layouts: the bank on its route and the top on route-12, with flat timing across both levels as in *Careen-L1D clock tree* (``runs/reports/l1d_bank_signoff.txt``, ``runs/reports/careen_l1d_signoff.txt``, ``runs/top_route12.rst``). The project's own open items are in ``signoff/pending``: the north strip's soft overflow at global route, and the locked cell counts, which are twice the requirements' estimates. The static drop was judged with the top fed at all of its M9 pin shapes, since no bump map is given yet, and SRAM figures rest on typical-only views and are estimates.
 
 Hand-over views
 ---------------
@@ -76,20 +76,20 @@ The insertion target is 595 ps and the skew target 100 ps, both over every regis
 ======================================== ============== ============== ========
 Figure                                   SS             FF             Target
 ======================================== ============== ============== ========
-arrival at the bank clock pins           201.9-206.8    133.2-137.0
+arrival at the bank clock pins           202.8-208.6    133.9-138.4
 bank's own tree (Liberty arcs)           114.2-158.5    70.6-95.7
-insertion, latest register of ``clk``    365.2          232.7          595
-skew, registers of ``clk``, both levels  49.2           30.9           100
-top registers of ``clk``, mean           346.0          216.3
+insertion, latest register of ``clk``    367.0          234.1          595
+skew, registers of ``clk``, both levels  50.0           32.3           100
+top registers of ``clk``, mean           347.0          216.9
 ``axi_clk`` registers, mean              385.3          223.3
 ======================================== ============== ============== ========
 
-All figures are in ps, from route-11. Flat timing of both levels on the sign-off netlists and parasitics (``make flat-timing``, route-11) reads an insertion of 408.5 ps at SS and 264.3 ps at FF and a skew of 47.1 ps and 37.8 ps.
+All figures are in ps, from route-12. Flat timing of both levels on the sign-off netlists and parasitics (``make flat-timing``, route-12) reads an insertion of 409.4 ps at SS and 265.5 ps at FF and a skew of 48.2 ps and 39.3 ps.
 
 Power
 -----
 
-- Supply pins are ``VDD`` and ``VSS`` on M9 at the top (44 and 45 pin shapes in the routed DEF), the straps of a 1.6 um mesh at a 17.28 um pitch. M8 carries the second layer of the mesh, 1.6 um wide at a 21.6 um pitch. The mesh is meant to be fed from bumps on M9.
+- Supply pins are ``VDD`` and ``VSS`` on M9 at the top (42 pin shapes of each in the routed DEF of route-12), the straps of a 1.6 um mesh at a 17.28 um pitch. M8 carries the second layer of the mesh, 1.6 um wide at a 21.6 um pitch. The mesh is meant to be fed from bumps on M9.
 - Each bank has its supply pins on M6 (51 shapes per net), and the top reaches them by V6 to V8 stacks from its M9 straps.
 - The static IR drop is shared out as 1.0% in a bank and 2.0% at the top (``signoff/l1d_bank.limits.toml``, ``signoff/careen_l1d.limits.toml``), since the drops of the two levels add.
 - The bank's sign-off run on the current layout measured 0.28% on VDD and 0.29% on VSS of 0.70 V, with ideal supplies at its M6 pins, at 30.2 mW (``build/signoff/l1d_bank/ir``, ``build/signoff/l1d_bank.whole.log``). The SRAMs count as 1.8 mW per 256x64 and 1.0 mW per 256x32.

@@ -39,4 +39,12 @@ route-11                      careen_l1d GDS              +136.3    0         +2
 signoff-5                     l1d_bank   full sign-off    +93.4     0         +17.4 (FF)      0         0      3,381.4      top_route11
 signoff-3                     careen_l1d full sign-off    +127.9    0         +3.8            \-        1      2,694.5      top_route11
 flat-4                        both       sign-off netlist +116.0    0         +3.8 (FF)       \-        \-     29,745.6     top_route11
+route-12                      careen_l1d GDS              +135.2    0         +2.8            52 (33)   0      \-           top_route12
+signoff-6                     l1d_bank   full sign-off    +93.4     0         +17.4 (FF)      0         0      3,381.4      top_route12
+signoff-7                     careen_l1d deck only        \-        \-        \-              \-        0      \-           top_route12
+signoff-8                     careen_l1d deck, seed 7     \-        \-        \-              \-        0      \-           top_route12
+signoff-9                     careen_l1d deck, seed 11    \-        \-        \-              \-        0      \-           top_route12
+signoff-10                    careen_l1d deck, seed 23    \-        \-        \-              \-        0      \-           top_route12
+signoff-11                    careen_l1d full sign-off    +128.8    0         +3.7            \-        0      2,694.5      top_route12
+flat-5                        both       sign-off netlist +116.0    0         +3.8 (FF)       \-        \-     29,745.6     top_route12
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================

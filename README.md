@@ -4,29 +4,29 @@ Careen-L1D is the 64 KB, four-way, sum-addressed L1 data cache of one server cor
 
 ![Careen-L1D, routed](doc/images/careen_l1d_small.png)
 
-**Status: not signed off.** The bank partition `l1d_bank` gives SIGNOFF PASS in a whole run. The top `careen_l1d` gives SIGNOFF OPEN in a whole run on its final layout (route-11): 28 checks pass, and drc stays open on one corner-spacing fault of M3 beside bank 6 in the deck's sampled windows. The top's whole run took 108 minutes at two cores, alone on the machine, because its mutant proofs take about 15 GB each. The project's own open items and the sign-off misses stand in `signoff/pending`.
+**Status: signed off at both levels, with items of the project's own still open.** The bank partition `l1d_bank` and the top `careen_l1d` each give SIGNOFF PASS in a whole run of the sign-off command on their final layouts (route-12 at the top; `runs/reports/careen_l1d_signoff.txt`, `runs/reports/l1d_bank_signoff.txt`). The top's whole run took 81 minutes at two cores, alone on the machine, because its mutant proofs take about 15 GB each. The project's own open items stand in `signoff/pending`: the north strip's soft overflow at global route, and the locked cell counts, which are twice the requirements' estimates.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 0.63 V, 100 C | 1.25 ns | flat across both levels: setup slack +116.0 ps at SS, +273.3 ps at FF | `make flat-timing` on route-11 |
-| Clock `axi_clk` | 2.5 ns, synchronous half rate | timed with `clk` in the same runs, no failing path | sign-off slack check, route-11 |
-| Hold at SS and FF, 10 ps uncertainty | met | flat: +9.4 ps at SS, +3.8 ps at FF (both from `scan_in[9]` to an `axi_clk` register) | `make flat-timing` on route-11 |
-| Cross-boundary hold | met | top to bank +60.6 ps, bank to top +34.5 ps at FF | `make flat-timing` on route-11 |
-| Modes | func and shift | both timed; shift hold as func, setup +7,745.9 ps | `make flat-timing` on route-11 |
-| Clock insertion across both levels | at most 595 ps | 408.5 ps at SS, 264.3 ps at FF | `make flat-timing` on route-11 |
-| Clock skew across both levels | at most 100 ps | 47.1 ps at SS, 37.8 ps at FF | `make flat-timing` on route-11 |
+| Clock `clk` at SS, 0.63 V, 100 C | 1.25 ns | flat across both levels: setup slack +116.0 ps at SS, +272.8 ps at FF | `make flat-timing` on route-12 |
+| Clock `axi_clk` | 2.5 ns, synchronous half rate | timed with `clk` in the same runs, no failing path | sign-off slack check, route-12 |
+| Hold at SS and FF, 10 ps uncertainty | met | flat: +9.4 ps at SS, +3.8 ps at FF (both from `scan_in[9]` to an `axi_clk` register) | `make flat-timing` on route-12 |
+| Cross-boundary hold | met | top to bank +60.6 ps, bank to top +33.0 ps at FF | `make flat-timing` on route-12 |
+| Modes | func and shift | both timed; shift hold as func, setup +7,745.9 ps | `make flat-timing` on route-12 |
+| Clock insertion across both levels | at most 595 ps | 409.4 ps at SS, 265.5 ps at FF | `make flat-timing` on route-12 |
+| Clock skew across both levels | at most 100 ps | 48.2 ps at SS, 39.3 ps at FF | `make flat-timing` on route-12 |
 | Load latency | 5 cycles, ECC flags 1 later | checked in every bench run | `make bench` |
 | Throughput | load_rate 2.0, store_rate 1.0 | 2.000 and 1.000 | workload run, both levels' sign-off runs |
-| Hold buffers | under 10% of cell area | 2.31% of 29,746 um2 (10,439 cells) | `make cell-mix-layout` on route-11 |
-| SLVT cells | at most 32% | 1.14% of 203,561 placed cells | `make cell-mix-layout` on route-11 |
+| Hold buffers | under 10% of cell area | 2.31% of 29,746 um2 (10,439 cells) | `make cell-mix-layout` on route-12 |
+| SLVT cells | at most 32% | 1.14% of 203,561 placed cells | `make cell-mix-layout` on route-12 |
 | Static IR drop | 1.0% bank, 2.0% top | bank 0.28%; top 1.60%, fed at all its M9 pin shapes (no bump map yet) | both levels' sign-off runs |
 | Starting utilization of the bank | 53% | 52.97% | `make cell-mix-floorplan` |
-| Scan | every chain shifts | 10 chains (8 x 3,795, 2,896 and 59 flops), no mismatch | `make scan-shift` on route-11 |
+| Scan | every chain shifts | 10 chains (8 x 3,795, 2,896 and 59 flops), no mismatch | `make scan-shift` on route-12 |
 | Cells | about 20,000 a bank, 12,000 at the top | 20,083 a bank, 11,952 at the top after synthesis | `make synth-bank synth-top` |
 
-SRAM timing, power and IR figures rest on the macros' typical-only views, with a 10% derate at SS and FF, and are estimates. The figures come from the layouts of commit e1cf150 (route-11), which the flow rebuilt in a clean checkout with the same DEFs, timing views and GDS shapes (the GDS differ only in their time stamps), and the sign-off netlists and parasitics of its whole runs; runs/index.rst lists every run. The deck of the sign-off command runs on 278 of the top's 1,387 windows, so a fault outside them would not be seen.
+SRAM timing, power and IR figures rest on the macros' typical-only views, with a 10% derate at SS and FF, and are estimates. The figures come from the layouts of commit 67cf139 (route-12), which the flow rebuilt in a clean checkout with the same DEFs, netlist, parasitics, timing views and GDS records (the GDS differ only in their time stamps), and from the sign-off netlists and parasitics of its whole runs; runs/index.rst lists every run. The deck of the sign-off command judges 278 of the top's 1,387 windows in each draw; four draws passed (the default and seeds 7, 11 and 23), and a fault outside them would not be seen.
 
 ## Building
 
