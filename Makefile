@@ -56,9 +56,13 @@ ci:
 
 # SIGN-OFF
 # Every level from a clean build to GDS, the command at both levels, then the project's own checks.
+# The top's run is held to two cores: its mutant proofs take about 15 GB each,
+# and a whole run at two cores on route-11 peaked near 42 GB of a 47 GB machine.
+SIGNOFF_JOBS_BANK ?= 4
+SIGNOFF_JOBS_TOP ?= 2
 signoff: route-bank route-top
-	$(SIGNOFF) run signoff/l1d_bank.toml --out build/signoff/l1d_bank
-	$(SIGNOFF) run signoff/careen_l1d.toml --out build/signoff/careen_l1d
+	$(SIGNOFF) run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS_BANK) --out build/signoff/l1d_bank
+	$(SIGNOFF) run signoff/careen_l1d.toml -j $(SIGNOFF_JOBS_TOP) --out build/signoff/careen_l1d
 	$(MAKE) --no-print-directory checks
 
 # HAND-OFF VIEWS
