@@ -47,4 +47,6 @@ signoff-9                     careen_l1d deck, seed 11    \-        \-        \-
 signoff-10                    careen_l1d deck, seed 23    \-        \-        \-              \-        0      \-           top_route12
 signoff-11                    careen_l1d full sign-off    +128.8    0         +3.7            \-        0      2,694.5      top_route12
 flat-5                        both       sign-off netlist +116.0    0         +3.8 (FF)       \-        \-     29,745.6     top_route12
+signoff-12                    careen_l1d deck, seed 31    \-        \-        \-              \-        0      \-           top_route12
+signoff-13                    careen_l1d deck, seed 47    \-        \-        \-              \-        0      \-           top_route12
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================

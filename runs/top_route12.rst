@@ -19,7 +19,7 @@ Results
 -------
 
 - Detailed route: no violation. A one-off scan of the routed DEF (not kept in the project) found no routed point of M2 to M6 within 40 nm outside any bank edge. The 20,570 cut faults that the router does not count are the V1 keep-outs over the rail vias' own cuts, as on route-11.
-- Deck only, ``signoff run signoff/careen_l1d.toml --only drc -j 6`` with the default draw and with ``--seed 7``, ``--seed 11`` and ``--seed 23``, about 18 minutes each: no fault in any draw (table below). Each draw judges 278 of the 1,387 windows. The default draw's run still ended FAIL, only because the pending row for ``rule/M3.S.6`` then had nothing under it; the row was removed.
+- Deck only, ``signoff run signoff/careen_l1d.toml --only drc -j 6`` with the default draw and with ``--seed 7``, ``--seed 11``, ``--seed 23``, ``--seed 31`` and ``--seed 47``, 18 to 22 minutes each: no fault in any draw (table below). Each draw judges 278 of the 1,387 windows. The default draw's run still ended FAIL, only because the pending row for ``rule/M3.S.6`` then had nothing under it; the row was removed.
 - Whole run, ``signoff run signoff/careen_l1d.toml -j 2 --record``, alone on the machine, 81 minutes (``runs/reports/careen_l1d_signoff.txt``): **SIGNOFF PASS**, 29 passed; not applicable: frozen, antenna, rebuilt, faults, record. Setup +128.8 ps and hold +3.7 ps by the top's own timing, static drop 1.60% on VDD and VSS fed at its 42 M9 pin shapes of each net, every port register within 23.8 ps of its clock's mean at SS, mutants 30 of 30 and 20 of 20, and the levels check read the bank's whole run as PASS.
 - Bank, ``signoff run signoff/l1d_bank.toml -j 3`` on the same bank layout (``runs/reports/l1d_bank_signoff.txt``): SIGNOFF PASS, setup +93.4 ps, hold +17.4 ps.
 
@@ -27,7 +27,7 @@ Results
 Figure                                       route-11    route-12
 ============================================ =========== ===========
 deck faults, default draw                    1           0
-deck faults, draws 7, 11 and 23              \-          0, 0, 0  
+deck faults, draws 7, 11, 23, 31 and 47      \-          0 in each
 edges over, global route (after repair)      52 (33)     52 (33)
 setup at SS, layout flow (ps)                +136.3      +135.2
 hold at FF, layout flow (ps)                 +2.8        +2.8
@@ -55,4 +55,4 @@ Left open
 ---------
 
 - The global route's 52 edges over reserved capacity (33 after repair) in the north strip stay in ``signoff/pending`` as ``careen_l1d_north_strip_overflow``.
-- The deck judges a sample of windows in each draw; four draws of 278 windows each passed, and windows outside them were not judged.
+- The deck judges a sample of windows in each draw; six draws of 278 windows each passed, and windows outside them were not judged.

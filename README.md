@@ -26,7 +26,7 @@ Careen-L1D is the 64 KB, four-way, sum-addressed L1 data cache of one server cor
 | Scan | every chain shifts | 10 chains (8 x 3,795, 2,896 and 59 flops), no mismatch | `make scan-shift` on route-12 |
 | Cells | about 20,000 a bank, 12,000 at the top | 20,083 a bank, 11,952 at the top after synthesis | `make synth-bank synth-top` |
 
-SRAM timing, power and IR figures rest on the macros' typical-only views, with a 10% derate at SS and FF, and are estimates. The figures come from the layouts of commit 67cf139 (route-12), which the flow rebuilt in a clean checkout with the same DEFs, netlist, parasitics, timing views and GDS records (the GDS differ only in their time stamps), and from the sign-off netlists and parasitics of its whole runs; runs/index.rst lists every run. The deck of the sign-off command judges 278 of the top's 1,387 windows in each draw; four draws passed (the default and seeds 7, 11 and 23), and a fault outside them would not be seen.
+SRAM timing, power and IR figures rest on the macros' typical-only views, with a 10% derate at SS and FF, and are estimates. The figures come from the layouts of commit 67cf139 (route-12), which the flow rebuilt in a clean checkout with the same DEFs, netlist, parasitics, timing views and GDS records (the GDS differ only in their time stamps), and from the sign-off netlists and parasitics of its whole runs; runs/index.rst lists every run. The deck of the sign-off command judges 278 of the top's 1,387 windows in each draw; six draws passed (the default and seeds 7, 11, 23, 31 and 47), and a fault outside them would not be seen.
 
 ## Building
 
