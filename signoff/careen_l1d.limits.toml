@@ -52,3 +52,7 @@ min = 2.0
 [[goal]]
 figure = "bench_store_rate"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 131290
