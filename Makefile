@@ -85,7 +85,7 @@ handoff: route-bank route-top
 	cp build/checks/flat_timing_func.txt build/checks/flat_timing_shift.txt $(HANDOFF)/
 	cp constraints/*.sdc $(HANDOFF)/constraints/
 	cp flow/top/8_clock_tree.tcl $(HANDOFF)/h_tree.tcl
-	cp build/pnr/top/reports/12_taps.rpt $(HANDOFF)/clock_taps.rpt
+	cp build/pnr/top/reports/13_taps.rpt $(HANDOFF)/clock_taps.rpt
 	ls -l $(HANDOFF)
 
 # MODELS

@@ -25,7 +25,7 @@ endef
 $(PICTURE_DIR)/bank_routed.png: build/pnr/bank/14_final.stamp $(PICTURE_SCRIPTS)
 	$(call draw_layout,build/pnr/bank/final.def,$(BANK_PICTURE_WIDTH),)
 
-$(PICTURE_DIR)/top_routed.png: build/pnr/top/12_finish.stamp build/pnr/bank/14_final.stamp $(PICTURE_SCRIPTS)
+$(PICTURE_DIR)/top_routed.png: build/pnr/top/13_finish.stamp build/pnr/bank/14_final.stamp $(PICTURE_SCRIPTS)
 	$(call draw_layout,build/pnr/top/final.def,$(TOP_PICTURE_WIDTH),build/pnr/bank/l1d_bank.lef)
 
 # README PICTURE

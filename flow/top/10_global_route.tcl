@@ -12,7 +12,7 @@ set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 
 # ROUTE
 file mkdir $out_dir/reports
-global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/10_congestion.rpt -verbose
+global_route -critical_nets_percentage $critical_nets_percentage -congestion_iterations 100 -congestion_report_file $out_dir/reports/10_congestion.rpt -verbose
 
 # REPAIR
 # The changed nets are routed again at the end of the edit session.

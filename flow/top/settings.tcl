@@ -8,6 +8,7 @@ source $flow_dir/common/outline.tcl
 set design careen_l1d
 set netlist [setting_from_env TOP_NETLIST $root_dir/build/synth/careen_l1d/careen_l1d.v]
 set sdc_func [setting_from_env TOP_SDC $root_dir/constraints/careen_l1d.func.sdc]
+set sdc_shift [setting_from_env TOP_SDC_SHIFT $root_dir/constraints/careen_l1d.shift.sdc]
 set out_dir [setting_from_env TOP_OUT $root_dir/build/pnr/top]
 file mkdir $out_dir
 
@@ -80,6 +81,13 @@ set rail_via_columns 2
 # M8 and M9 carry the supply mesh alone.
 set routing_layers M2-M7
 set placement_density_margin 0.25
+# The banks' pin nets and the request buses to all eight banks run along the
+# lowest rows of the north strip, where global route overflowed with cells
+# and buffers packed beside the banks' pins. Rows in this band (um) above the
+# banks take no cells until fill, and the placer spreads cells wherever the
+# routes fill past this share of the reserved capacity.
+set strip_clear_band 2.700
+set routability_target 0.7
 
 # SCAN
 set scan_map {
@@ -143,6 +151,12 @@ set repair_slew_margin 20
 # Detailed routing took up to 12 ps of hold from what global route foretold.
 set repair_hold_margin 15
 
+# ECO
+# Hold keeps this margin (ps) on the extracted routes, so that the thinnest
+# port paths keep room over the sign-off extraction.
+set eco_setup_margin 10
+set eco_hold_margin 10
+
 # DETAILED ROUTE
 set rail_via_keepout 0.030
 # Routing is blocked in a band this wide outside each bank edge on the
@@ -154,6 +168,9 @@ set bank_edge_pin_margin 0.100
 
 # GLOBAL ROUTE
 set routing_adjustment 0.25
+# Nets are routed by congestion alone, because slack weights held the strip's
+# long nets to their shortest rows.
+set critical_nets_percentage 0
 
 # FILL
 # Plain fillers only, since decap cells placed after routing can break the
