@@ -74,7 +74,7 @@ FLOW_COMMON := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl
 BANK_STAGES := 1_floorplan 2_tapcell 3_pdn 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place 8_abstract \
   9_cts 10_global_route 11_detail_route 12_route_repair 13_fill 14_final 15_gds 16_lib_SS 16_lib_TT 16_lib_FF
 TOP_STAGES := 1_floorplan 2_tapcell 3_pdn 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place \
-  8_clock_tree 9_repair 10_global_route 11_detail_route 12_finish 13_gds
+  8_clock_tree 9_repair 10_global_route 11_detail_route 12_eco 13_finish 14_gds
 
 .PHONY: place-bank place-top route-bank route-top stage-always
 
@@ -107,8 +107,8 @@ stage_inputs_top_8_clock_tree := $(top_clock_inputs)
 stage_inputs_top_9_repair := $(top_clock_inputs)
 stage_inputs_top_10_global_route := $(top_clock_inputs)
 stage_inputs_top_11_detail_route := $(top_clock_inputs)
-stage_inputs_top_12_finish := $(top_clock_inputs)
-stage_inputs_top_13_gds := flow/common/gds_merge.py
+stage_inputs_top_13_finish := $(top_clock_inputs)
+stage_inputs_top_14_gds := flow/common/gds_merge.py
 
 top_first_inputs := build/synth/careen_l1d/careen_l1d.v constraints/careen_l1d.func.sdc constraints/careen_l1d.ports.sdc build/pnr/bank/16_lib_FF.stamp
 $(eval $(call pnr_stage,top,1_floorplan,$(top_first_inputs)))
@@ -117,7 +117,7 @@ $(foreach pair,$(call stage_pairs,$(TOP_STAGES)),$(eval $(call pnr_stage,top,$(l
 place-bank: build/pnr/bank/8_abstract.stamp
 route-bank: build/pnr/bank/16_lib_FF.stamp
 place-top: build/pnr/top/7_detail_place.stamp
-route-top: build/pnr/top/13_gds.stamp
+route-top: build/pnr/top/14_gds.stamp
 
 # EQUIVALENCE AFTER PLACEMENT
 # The placed netlist has scan flops and a stitched chain, so scan_en is held at 0 and scan_out is left out of both sides.
