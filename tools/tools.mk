@@ -74,7 +74,7 @@ FLOW_COMMON := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl
 BANK_STAGES := 1_floorplan 2_tapcell 3_pdn 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place 8_abstract \
   9_cts 10_global_route 11_detail_route 12_route_repair 13_fill 14_final 15_gds 16_lib_SS 16_lib_TT 16_lib_FF
 TOP_STAGES := 1_floorplan 2_tapcell 3_pdn 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place \
-  8_clock_tree 9_repair 10_global_route 11_detail_route 12_eco 13_finish 14_gds
+  8_clock_tree 9_repair 10_global_route 11_detail_route 12_eco 13_finish 14_gds 15_abstract 15_lib_SS 15_lib_TT 15_lib_FF
 
 .PHONY: place-bank place-top route-bank route-top stage-always
 
@@ -109,6 +109,9 @@ stage_inputs_top_10_global_route := $(top_clock_inputs)
 stage_inputs_top_11_detail_route := $(top_clock_inputs)
 stage_inputs_top_13_finish := $(top_clock_inputs)
 stage_inputs_top_14_gds := flow/common/gds_merge.py
+stage_inputs_top_15_lib_SS := flow/top/views.tcl build/pnr/bank/l1d_bank_SS.lib
+stage_inputs_top_15_lib_TT := flow/top/views.tcl build/pnr/bank/l1d_bank_TT.lib
+stage_inputs_top_15_lib_FF := flow/top/views.tcl build/pnr/bank/l1d_bank_FF.lib
 
 top_first_inputs := build/synth/careen_l1d/careen_l1d.v constraints/careen_l1d.func.sdc constraints/careen_l1d.ports.sdc build/pnr/bank/16_lib_FF.stamp
 $(eval $(call pnr_stage,top,1_floorplan,$(top_first_inputs)))
