@@ -151,3 +151,39 @@ build/eqcheck/l1d_bank_placed/pass: build/pnr/bank/8_abstract.stamp
 	cd $(BUILD_REAL)/eqcheck/l1d_bank_placed && eqcheck --config job.yaml > run.log 2>&1 || { tail -n 30 run.log; exit 1; }
 	tail -n 5 $(BUILD_REAL)/eqcheck/l1d_bank_placed/run.log
 	touch $@
+
+# EQUIVALENCE OF THE HAND-OFF NETLISTS
+# The flat netlist against the hierarchical one it was written from. Both
+# keep their scan ports and scan_en stays free, so the chains are compared too.
+HANDOFF_EQUIV_HIER ?= build/netlist/careen_l1d.v
+HANDOFF_EQUIV_FLAT ?= build/netlist/careen_l1d_flat.v
+HANDOFF_EQUIV_NAME ?= handoff_flat
+handoff_equiv_dir = $(BUILD_REAL)/eqcheck/$(HANDOFF_EQUIV_NAME)
+
+.PHONY: equiv-handoff
+equiv-handoff: build/eqcheck/$(HANDOFF_EQUIV_NAME)/pass
+
+build/eqcheck/$(HANDOFF_EQUIV_NAME)/pass: $(HANDOFF_EQUIV_HIER) $(HANDOFF_EQUIV_FLAT)
+	rm -rf $(handoff_equiv_dir)
+	mkdir -p $(handoff_equiv_dir)/in
+	cp $(HANDOFF_EQUIV_HIER) $(handoff_equiv_dir)/in/hierarchical.v
+	cp $(HANDOFF_EQUIV_FLAT) $(handoff_equiv_dir)/in/flat.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - 'in/hierarchical.v'" \
+	  "  - 'in/flat.v'" \
+	  "verilog_design1_top: 'careen_l1d'" \
+	  "verilog_design2_top: 'careen_l1d'" \
+	  "liberty_files:" $(foreach lib,$(cell_libs) $(SRAM_LIBS),"  - '$(lib)'") \
+	  "registers: paired" \
+	  "clock:" "  - 'clk'" "  - 'axi_clk'" \
+	  "control_rule: off" \
+	  "threads: $(EQCHECK_THREADS)" \
+	  "budget_wall_s: $(EQCHECK_WALL_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(handoff_equiv_dir)/job.yaml
+	cd $(handoff_equiv_dir) && eqcheck --config job.yaml > run.log 2>&1 || \
+	  { tail -n 30 run.log; echo "equiv-handoff: $(HANDOFF_EQUIV_FLAT) is not proven equal to $(HANDOFF_EQUIV_HIER)"; exit 1; }
+	tail -n 2 $(handoff_equiv_dir)/run.log
+	mkdir -p $(@D)
+	touch $@
