@@ -66,27 +66,7 @@ signoff: route-bank route-top
 	$(MAKE) --no-print-directory checks
 
 # HAND-OFF VIEWS
-HANDOFF := build/handoff
-# The netlists and parasitics are the ones that sign-off wrote and timed, so run make signoff first.
-handoff: route-bank route-top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints
-	cp build/pnr/top/final.gds $(HANDOFF)/careen_l1d.gds
-	cp build/pnr/bank/final.gds $(HANDOFF)/l1d_bank.gds
-	cp build/pnr/bank/l1d_bank.lef $(HANDOFF)/l1d_bank.lef
-	cp build/pnr/bank/l1d_bank_SS.lib build/pnr/bank/l1d_bank_TT.lib build/pnr/bank/l1d_bank_FF.lib $(HANDOFF)/
-	cat build/signoff/careen_l1d/layout/final.v build/signoff/l1d_bank/layout/final.v > $(HANDOFF)/careen_l1d_flat.v
-	for corner in SS FF; do \
-	  cp build/signoff/careen_l1d/parasitics/$$corner.spef $(HANDOFF)/careen_l1d_$$corner.spef; \
-	  cp build/signoff/l1d_bank/parasitics/$$corner.spef $(HANDOFF)/l1d_bank_$$corner.spef; \
-	done
-	cp build/pnr/bank/scan_chains.txt $(HANDOFF)/l1d_bank_scan_chains.txt
-	cp build/pnr/top/scan_chains.txt $(HANDOFF)/careen_l1d_scan_chains.txt
-	cp build/checks/flat_timing_func.txt build/checks/flat_timing_shift.txt $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/constraints/
-	cp flow/top/8_clock_tree.tcl $(HANDOFF)/h_tree.tcl
-	cp build/pnr/top/reports/13_taps.rpt $(HANDOFF)/clock_taps.rpt
-	ls -l $(HANDOFF)
+include mk/handoff.mk
 
 # MODELS
 model:

@@ -99,3 +99,10 @@ check-faults:
 	$(expect_failure) "flat_timing: missing inputs" -- \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing-func FLAT_NAME=faults/flat_timing \
 	  SIGNOFF_TOP_DIR=tests/cases/flat_timing_unrouted SIGNOFF_BANK_DIR=tests/cases/flat_timing_unrouted
+	$(expect_failure) "does not touch the die edge" -- \
+	  python3 scripts/check_abstract.py --lef tests/cases/abstract_inner_pin.lef --def tests/cases/abstract_inner_pin.def \
+	  --netlist tests/cases/abstract_inner_pin.v --top careen_l1d --obstruction-layers M1 M2 M3 M4 M5 M6 M7 --supply-layer M9 \
+	  --out build/checks/faults/abstract.txt
+	$(expect_failure) "is not proven equal" -- \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-handoff HANDOFF_EQUIV_NAME=faults_handoff_flat \
+	  HANDOFF_EQUIV_HIER=tests/cases/handoff_flat_hier.v HANDOFF_EQUIV_FLAT=tests/cases/handoff_flat_swapped_scan.v

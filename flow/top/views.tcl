@@ -19,7 +19,7 @@ write_timing_model -library_name ${design}_$view_corner $out_dir/${design}_$view
 
 # WORST PATHS
 file mkdir $out_dir/reports
-set report $out_dir/reports/14_lib_$view_corner.rpt
+set report $out_dir/reports/15_lib_$view_corner.rpt
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 report_checks -path_delay min_max -digits 1 > $report
