@@ -159,9 +159,11 @@ HANDOFF_EQUIV_HIER ?= build/netlist/careen_l1d.v
 HANDOFF_EQUIV_FLAT ?= build/netlist/careen_l1d_flat.v
 HANDOFF_EQUIV_NAME ?= handoff_flat
 handoff_equiv_dir = $(BUILD_REAL)/eqcheck/$(HANDOFF_EQUIV_NAME)
+# the proof's stamp, which the hand-off rules depend on
+HANDOFF_EQUIV_PASS := build/eqcheck/$(HANDOFF_EQUIV_NAME)/pass
 
 .PHONY: equiv-handoff
-equiv-handoff: build/eqcheck/$(HANDOFF_EQUIV_NAME)/pass
+equiv-handoff: $(HANDOFF_EQUIV_PASS)
 
 build/eqcheck/$(HANDOFF_EQUIV_NAME)/pass: $(HANDOFF_EQUIV_HIER) $(HANDOFF_EQUIV_FLAT)
 	rm -rf $(handoff_equiv_dir)
