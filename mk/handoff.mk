@@ -74,10 +74,10 @@ build/netlist/careen_l1d.v build/netlist/careen_l1d_flat.v &: scripts/flatten_ne
 	python3 scripts/flatten_netlist.py --top careen_l1d $(addprefix --lef ,$(CHECKS_LEFS)) \
 	  --hier build/netlist/careen_l1d.v --flat build/netlist/careen_l1d_flat.v $(handoff_netlists)
 
-$(HANDOFF)/careen_l1d.v: build/netlist/careen_l1d.v build/eqcheck/handoff_flat/pass | $(HANDOFF)
+$(HANDOFF)/careen_l1d.v: build/netlist/careen_l1d.v $(HANDOFF_EQUIV_PASS) | $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/careen_l1d_flat.v: build/netlist/careen_l1d_flat.v build/eqcheck/handoff_flat/pass | $(HANDOFF)
+$(HANDOFF)/careen_l1d_flat.v: build/netlist/careen_l1d_flat.v $(HANDOFF_EQUIV_PASS) | $(HANDOFF)
 	cp $< $@
 
 # PARASITICS
