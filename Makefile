@@ -10,7 +10,7 @@ include mk/checks.mk
 include tools/checks.mk
 include mk/pictures.mk
 
-.PHONY: all lock bench mutants coverage early check-floorplan model signoff handoff ci clean
+.PHONY: all lock bench mutants coverage early check-floorplan model signoff release handoff ci clean
 
 all: synth-bank synth-top
 
@@ -61,9 +61,15 @@ ci:
 SIGNOFF_JOBS_BANK ?= 4
 SIGNOFF_JOBS_TOP ?= 2
 signoff: route-bank route-top
-	$(SIGNOFF) run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS_BANK) --out build/signoff/l1d_bank
-	$(SIGNOFF) run signoff/careen_l1d.toml -j $(SIGNOFF_JOBS_TOP) --out build/signoff/careen_l1d
+	$(SIGNOFF) run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS_BANK) --record --out build/signoff/l1d_bank
+	$(SIGNOFF) run signoff/careen_l1d.toml -j $(SIGNOFF_JOBS_TOP) --record --out build/signoff/careen_l1d
 	$(MAKE) --no-print-directory checks
+
+# RELEASE
+# The release bars, on the layouts that make signoff judged.
+release: route-bank route-top
+	$(SIGNOFF) run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS_BANK) --release --out build/signoff/l1d_bank.release
+	$(SIGNOFF) run signoff/careen_l1d.toml -j $(SIGNOFF_JOBS_TOP) --release --out build/signoff/careen_l1d.release
 
 # HAND-OFF VIEWS
 include mk/handoff.mk
