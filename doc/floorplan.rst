@@ -90,20 +90,20 @@ The banks take M2 to M6 under their outlines, so every horizontal wire of the to
 
 ``make strip-cuts`` (``scripts/strip_cuts.tcl``) counts the nets that cross vertical cuts of the strip in the top's global route, by the logic or port where each starts, with buffers followed back to their source. Flat synthesis had merged the eight gating stages into one wide AND-OR left of the centre, so the raw responses of banks 4 to 7 all crossed the centre cut (``runs/reports/strip_cuts_route8.txt``). Synthesis now keeps the borders of ``l1d_top_return``, one instance above each bank, and the chain stays as planned (``runs/reports/strip_cuts_route9.txt``, ``runs/reports/strip_cuts_route10.txt``):
 
-==================================== ========== ========== ==========
-Centre cut (x = 362.88 um)           route-8    route-9    route-10
-==================================== ========== ========== ==========
-nets crossing                        794        563        580
-raw responses of banks 4 to 7        289        10         11
-return chain (gated)                 0          130        146
-valid array                          259        190        214
-gcell edges over reserved capacity   63         26         52
-the same after the repair            37         18         33
-==================================== ========== ========== ==========
+==================================== ========== ========== ========== ==========
+Centre cut (x = 362.88 um)           route-8    route-9    route-10   route-13
+==================================== ========== ========== ========== ==========
+nets crossing                        794        563        580        630
+raw responses of banks 4 to 7        289        10         11         9
+return chain (gated)                 0          130        146        146
+valid array                          259        190        214        256
+gcell edges over reserved capacity   63         26         52         0
+the same after the repair            37         18         33         0
+==================================== ========== ========== ========== ==========
 
 Route-10 differs from route-9 only in the top's power grid (M7 straps under the M9 straps, two-cut rail vias), which moved placement and routing enough to change the counts. Route-11 and route-12 share route-10's global route; route-11 adds V1 keep-outs to the detailed route, and route-12 the bands along the bank edges.
 
-The remaining edges lie mostly in the lowest rows of the strip, beside the banks' pin fields, and none is short of real tracks. Experiments that moved the valid array into a band of the strip are described in ``runs/top_route9.rst``; none was kept.
+The overflow of route-8 to route-12 was not at the centre cut alone. It lay in the lowest 4 um of the strip from x = 67 to 560 um, where the request buses to all eight banks and the banks' own pin nets run along the rows just above the banks' pins, and where repair placed its buffers beside those pins. Route-13 keeps cells out of a 2.7 um band of rows above the banks until fill, aims the routability-driven placement at 0.7 of the reserved capacity, and routes globally by congestion alone. Both global routes then end with no edge over the reserved capacity, although more nets cross the centre cut, spread over the strip's height (``runs/top_route13.rst``, ``runs/reports/strip_cuts_route13.txt``). Gathering the valid array into a box of the strip made its own wiring far denser and the overflow ten times worse (``runs/top_route9.rst``, ``runs/top_route13.rst``), so the placer spreads it.
 
 Power grid
 ----------
@@ -203,7 +203,7 @@ Bank script        Step
 - Stage 12 repairs setup only where it lacks its 30 ps margin, because a full pass resizes thousands of routed cells. Hold is repaired to 20 ps at the clock tree and global route, and to 10 ps on the extracted wires, which covers the loss to flat timing across both levels.
 - The abstract's obstructions reach 0.023 um past the outline and cover the edge pins, so stage 14 clips them to the outline.
 
-The top runs stages 8 to 13. The H-tree and the tap matching are described in *Careen-L1D clock tree*.
+The top runs stages 8 to 15. The H-tree and the tap matching are described in *Careen-L1D clock tree*.
 
 ================== =========================================================================================
 Top script         Step
@@ -212,15 +212,21 @@ Top script         Step
 9_repair           port buffers, setup and hold repair at SS and FF
 10_global_route    global route, taps matched again on the routes, repair
 11_detail_route    V1 keep-outs around the rail vias, bands along the bank edges, detailed route on M2 to M7
-12_finish          fill, final database, DEF and netlist, SPEF, timing and tap reports
-13_gds             GDS merge with the bank's layout
+12_eco             extraction, hold and setup repair in the func and shift modes, changed nets routed again
+13_finish          placement blockages lifted, fill, final database, DEF and netlist, SPEF, timing and tap reports
+14_gds             GDS merge with the bank's layout
+15_abstract        the top's abstract LEF for chip integration
+15_lib_SS, TT, FF  the top's timing model at one corner each, the banks timed by their own models
 ================== =========================================================================================
 
-The top repairs setup to a 10 ps margin and hold to 15 ps, because detailed routing took up to 12 ps of hold from what global route foretold.
+- At the top, stage 5 blocks the rows of a 2.7 um band of the north strip above the banks, between their fixed tap and end cells, and stage 13 lifts the blockages before fill (see North strip wiring). The timing-driven placement pass is routability-driven and aims at 0.7 of the reserved routing capacity.
+- The top repairs setup to a 10 ps margin and hold to 15 ps before detailed routing, because detailed routing took up to 12 ps of hold from what global route foretold.
+- The ECO stages (the bank's 12_route_repair and the top's 12_eco) run on every build, on the routed database and its extraction. They repair hold to 10 ps and setup below its margin, and route again only the nets that changed. With nothing to repair, the database passes through unchanged. The top's 12_eco times each mode with its own case analysis, so the scan inputs' paths to the chain heads are repaired too.
+- make route-top ends with stage 14. ``make handoff`` runs the top's stage 15.
 
-Every stage from 5 on that changes the layout stops on a supply pin without its net. Stages 5, 7 and 9, and the top's stage 12, also stop on a macro off the die, off the manufacturing grid, unfixed or overlapping another. Stage 6 and every stage that repairs stop on an unconstrained endpoint or an unclocked register.
+Every stage from 5 on that changes the layout stops on a supply pin without its net. Stages 5, 7 and 9, and the top's stage 13, also stop on a macro off the die, off the manufacturing grid, unfixed or overlapping another. Stage 6 and every stage that repairs stop on an unconstrained endpoint or an unclocked register.
 
-The top reads the routed bank's abstract and its SS and FF timing models (``l1d_bank.lef``, ``l1d_bank_SS.lib``, ``l1d_bank_FF.lib``) once they exist, and the placed bank's (``l1d_bank_placed.*``) until then. ``BANK_NETLIST``, ``BANK_SDC``, ``BANK_OUT``, ``BANK_VIEW``, ``BANK_LEF``, ``BANK_LIB_SS``, ``BANK_LIB_FF``, ``BANK_GDS``, ``TOP_NETLIST``, ``TOP_SDC`` and ``TOP_OUT`` override the default paths.
+The top reads the routed bank's abstract and its SS and FF timing models (``l1d_bank.lef``, ``l1d_bank_SS.lib``, ``l1d_bank_FF.lib``) once they exist, and the placed bank's (``l1d_bank_placed.*``) until then. ``BANK_NETLIST``, ``BANK_SDC``, ``BANK_OUT``, ``BANK_VIEW``, ``BANK_LEF``, ``BANK_LIB_SS``, ``BANK_LIB_FF``, ``BANK_GDS``, ``TOP_NETLIST``, ``TOP_SDC``, ``TOP_SDC_SHIFT`` and ``TOP_OUT`` override the default paths.
 
 The pictures in this note are drawn from the routed DEFs by ``make pictures`` (``mk/pictures.mk``), which runs ``flow/common/picture.tcl`` in OpenROAD without a display. The script draws cells, macros, pins and the signal and clock wires, and leaves out rows, taps, fill and the supply nets, whose mesh would cover the rest. The top reads the bank's abstract, so the banks are drawn as blocks with their pins and obstructions, and the top's own M7 wires over them show.
 

@@ -49,4 +49,14 @@ signoff-11                    careen_l1d full sign-off    +128.8    0         +3
 flat-5                        both       sign-off netlist +116.0    0         +3.8 (FF)       \-        \-     29,745.6     top_route12
 signoff-12                    careen_l1d deck, seed 31    \-        \-        \-              \-        0      \-           top_route12
 signoff-13                    careen_l1d deck, seed 47    \-        \-        \-              \-        0      \-           top_route12
+gr-13a valid box west         careen_l1d global route     +38.1     0         +15.0           514 (351) \-     \-           top_route13
+gr-13b valid box east         careen_l1d global route     +38.4     0         +15.0           359 (143) \-     \-           top_route13
+gr-13c routability 0.8        careen_l1d global route     +67.7     0         +15.1           19 (13)   \-     \-           top_route13
+gr-13d routability 0.7        careen_l1d global route     +46.3     0         +15.1           16 (9)    \-     \-           top_route13
+gr-13e 0.7, congestion        careen_l1d global route     +76.7     0         +15.0           3 (4)     \-     \-           top_route13
+gr-13f 0.6, congestion        careen_l1d global route     +22.8     0         +15.0           3 (6)     \-     \-           top_route13
+gr-13g low-row adjustment     careen_l1d global route     +98.8     0         +15.1           951 (363) \-     \-           top_route13
+gr-13h soft band              careen_l1d global route     +65.6     0         +15.0           2 (1)     \-     \-           top_route13
+gr-13i hard band              careen_l1d detailed place   \-        \-        \-              \-        \-     \-           top_route13
+route-13                      careen_l1d GDS              +88.1     0         +14.6           0 (0)     0      \-           top_route13
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================
