@@ -106,3 +106,9 @@ check-faults:
 	$(expect_failure) "is not proven equal" -- \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-handoff HANDOFF_EQUIV_NAME=faults_handoff_flat \
 	  HANDOFF_EQUIV_HIER=tests/cases/handoff_flat_hier.v HANDOFF_EQUIV_FLAT=tests/cases/handoff_flat_swapped_scan.v
+	$(expect_failure) "unresolved line" -- \
+	  python3 scripts/handoff_sdc.py tests/cases/handoff_sdc_add_delay.sdc --level careen_l1d --mode func --corners SS \
+	  --references tests/cases/handoff_sdc_references.txt --layout tests/cases --run faults --out-dir build/checks/faults/handoff_sdc
+	$(expect_failure) "beyond 1 ps" -- \
+	  python3 scripts/handoff_slack_compare.py tests/cases/handoff_slack_mean_reference.txt \
+	  --signed tests/cases/handoff_slack_signed.txt --tolerance-ps $(HANDOFF_TOLERANCE_PS) --out build/checks/faults/handoff_slack.txt
