@@ -5,7 +5,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS FF
 HANDOFF_TOLERANCE_PS := 1.0
 # The name of the layout run in runs/index.rst, written into every view.
-LAYOUT_RUN ?= route-12
+LAYOUT_RUN ?= route-13
 
 # The sessions run in the layout tool's timer, which joins the two levels'
 # SPEF across each bank's edge. Plain OpenSTA keeps one parasitic network a
@@ -14,14 +14,13 @@ LAYOUT_RUN ?= route-12
 HANDOFF_TIMER ?= $(PNR) -no_init -threads 2
 
 # INPUTS
-# Made by make route-bank, make signoff and make flat-timing, never here.
+# Made by make route-bank (its rule is in mk/handoff.mk), make signoff and
+# make flat-timing, never here.
 HANDOFF_LAYOUT_INPUTS := $(LAYOUT_BANK_DIR)/l1d_bank.lef
 HANDOFF_SIGNOFF_INPUTS := $(foreach dir,$(SIGNOFF_TOP_DIR) $(SIGNOFF_BANK_DIR),$(dir)/report.json $(dir)/layout/final.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(dir)/parasitics/$(corner).spef))
 HANDOFF_FLAT_INPUTS := $(foreach mode,$(HANDOFF_MODES),build/checks/flat_timing_$(mode).txt)
 
-$(HANDOFF_LAYOUT_INPUTS):
-	@echo "handoff-timing: $@ is missing, run make route-bank first"; exit 1
 $(HANDOFF_SIGNOFF_INPUTS):
 	@echo "handoff-timing: $@ is missing, run make signoff first"; exit 1
 $(HANDOFF_FLAT_INPUTS):
