@@ -107,13 +107,10 @@ $(HANDOFF)/l1d_bank_scan_chains.txt: build/pnr/bank/scan_chains.txt | $(HANDOFF)
 $(HANDOFF)/careen_l1d_scan_chains.txt: build/pnr/top/scan_chains.txt | $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/h_tree.tcl: flow/top/8_clock_tree.tcl | $(HANDOFF)
-	cp $< $@
-
 HANDOFF_PHYSICAL := $(addprefix $(HANDOFF)/,careen_l1d.gds l1d_bank.gds careen_l1d.lef l1d_bank.lef \
   careen_l1d_SS.lib careen_l1d_TT.lib careen_l1d_FF.lib l1d_bank_SS.lib l1d_bank_TT.lib l1d_bank_FF.lib \
   careen_l1d.v careen_l1d_flat.v careen_l1d_top_SS.spef careen_l1d_top_FF.spef l1d_bank_SS.spef l1d_bank_FF.spef spef_map.txt \
-  careen_l1d_scan_chains.txt l1d_bank_scan_chains.txt h_tree.tcl)
+  careen_l1d_scan_chains.txt l1d_bank_scan_chains.txt)
 
 handoff-physical: $(HANDOFF_PHYSICAL)
 	ls -l $^
