@@ -57,6 +57,7 @@ ci_after_place-top := synth-top place-bank
 ci_after_equiv-placed-bank := place-bank
 ci_after_check-floorplan := place-bank place-top
 ci_after_early := place-bank place-top
+ci_after_check-faults := place-top
 ci_after_cell-mix-synth := synth-bank synth-top
 ci_after_cell-mix-floorplan := place-bank
 $(foreach step,$(CI_STEPS),$(eval $(CI_DIR)/$(step).status: $(ci_after_$(step):%=$(CI_DIR)/%.status)))

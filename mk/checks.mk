@@ -73,7 +73,8 @@ strip-cuts: build/pnr/top/10_global_route.stamp
 # the message given.
 expect_failure = python3 scripts/expect_failure.py
 
-check-faults:
+# The strip cut case reads the bank's routed abstract.
+check-faults: build/pnr/bank/14_final.stamp
 	rm -rf build/checks/faults
 	mkdir -p build/checks/faults/xcheck
 	cp -r rtl build/checks/faults/xcheck/rtl
