@@ -1,0 +1,59 @@
+CI run time
+===========
+
+A CI run from a clean clone (``.ci/run``, which calls ``make ci``) ran its 17 steps one after another and took 22.9 minutes, against the requirements' aim of 20. One step sets the time. The mutant check at the top first builds two proof models of the flat RTL, which takes about 9.5 minutes at about 15 GB each. The mutant runs then take one to two minutes, and deciding one survivor takes four more before the bank's mutants start. All the other steps together take about seven minutes, and none of them was seen above 3.5 GB.
+
+Two lanes
+---------
+
+``make ci`` now runs the steps with ``make -j 2``. The mutants step starts first and has one lane to itself. The other steps take turns in the second lane, each after the steps that build its inputs: synthesis first, then equivalence and placement, then the floorplan check, early sign-off, the fault cases and the cell mix. No synthesis or placement runs twice. The sign-off runs in the second lane get ``-j 4`` and the mutants get ``-j 9``, so with the two proofs the run stays within the machine's 15 cores. A step writes its log to ``build/ci/STEP.log`` and prints one line when it ends, followed by the last 30 lines of its log if it failed. The summary lists every step's result and time, and the last line still counts the passed and failed steps.
+
+The first run in two lanes (ci-2) failed the fault cases:
+
+::
+
+   strip_cuts: missing input .../build/pnr/bank/l1d_bank.lef
+   expect_failure: env STRIP_DEF=tests/cases/cell_mix_no_rows.def ... failed without saying 'holds no careen_l1d'
+
+The strip cut case reads the bank's routed abstract. In the serial order it was always built earlier, inside place-top. ``check-faults`` now has the bank's final stage as a prerequisite, and CI runs it after place-top. The next run (ci-3) passed all 17 steps in 17.2 minutes.
+
+Results
+-------
+
+ci-1 is the serial CI and ci-3 the two lanes, each from a clean clone. The times are in seconds, and ci-3's total is its wall time. ci-1's step times come from when each step's marker reached its log.
+
+=================== ======= ======= ======
+Step                ci-1    ci-3    Lane
+=================== ======= ======= ======
+lock                <1      0       2
+bench               55      57      2
+coverage            68      74      2
+mutants, top        938     968     1
+mutants, bank       62      63      1
+synth-bank          11      10      2
+synth-top           6       7       2
+equiv-bank          6       6       2
+equiv-top           3       4       2
+place-bank          13      15      2
+place-top           77      68      2
+equiv-placed-bank   8       6       2
+check-floorplan     7       6       2
+early               113     143     2
+check-faults        2       2       2
+xcheck              1       0       2
+cell-mix-synth      <1      0       2
+cell-mix-floorplan  <1      0       2
+second lane         \-      398     2
+total               1373    1032
+=================== ======= ======= ======
+
+The peak memory of the CI run's own processes, sampled every 3 seconds, was 32.3 GB in all three runs, set by the top's two mutant proofs near the end of their build. In ci-3 the second lane ended 40 seconds before that sample. Its last sample, with early sign-off running beside the growing proofs, was 31.9 GB. The machine as a whole reached 38.1 GB in ci-1 and 40.3 GB in ci-3, with unrelated jobs running beside CI. ci-2 took 17.9 minutes.
+
+In ci-3 the mutant step at the top spent 9.0 minutes on its proofs, 2.0 minutes on the mutant runs and 3.8 minutes on the survivor, and the bank's mutants followed in 63 seconds.
+
+Not measured and still open
+---------------------------
+
+- We sampled only the load average, not each step's core use. It peaked at 12.6 in ci-1 and at 14.3 in ci-3, with the other jobs included.
+- Fewer cores slow some steps down. Early sign-off took 143 s at ``-j 4`` against 113 s with every core, which the second lane can afford. The mutant runs at the top took 2.0 minutes at ``-j 9`` against 75 s at 15 cores, and they are on the critical path.
+- The bank's mutants still follow the top's in the first lane. Running them in the second lane would save about a minute, but only if the mutants target were split by level.
