@@ -106,7 +106,10 @@ signoff: route-bank route-top
 	$(MAKE) --no-print-directory checks
 
 # RELEASE
-# The release bars, on the layouts that make signoff judged.
+# The release bars, on the layouts that make signoff judged. The checks and
+# the hand-off take these runs' netlists and parasitics with
+# SIGNOFF_TOP_DIR=build/signoff/careen_l1d.release and
+# SIGNOFF_BANK_DIR=build/signoff/l1d_bank.release.
 release: route-bank route-top
 	$(SIGNOFF) run signoff/l1d_bank.toml -j $(SIGNOFF_JOBS_BANK) --release --out build/signoff/l1d_bank.release
 	$(SIGNOFF) run signoff/careen_l1d.toml -j $(SIGNOFF_JOBS_TOP) --release --out build/signoff/careen_l1d.release

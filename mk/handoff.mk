@@ -28,10 +28,11 @@ handoff_stage_outputs := \
 $(foreach pair,$(handoff_stage_outputs),$(eval $(call stage_output,build/pnr/$(firstword $(subst :, ,$(pair))),\
   build/pnr/$(dir $(pair))$(lastword $(subst :, ,$(pair))).stamp)))
 
-# The netlists and parasitics are those that sign-off timed. Its parasitics
+# The netlists and parasitics are those that sign-off timed (SIGNOFF_TOP_DIR and
+# SIGNOFF_BANK_DIR, as for the checks). Its parasitics
 # differ from the layout's own extraction, so make signoff must have run.
-HANDOFF_SIGNOFF_TOP := build/signoff/careen_l1d
-HANDOFF_SIGNOFF_BANK := build/signoff/l1d_bank
+HANDOFF_SIGNOFF_TOP = $(SIGNOFF_TOP_DIR)
+HANDOFF_SIGNOFF_BANK = $(SIGNOFF_BANK_DIR)
 build/signoff/%:
 	@echo "handoff: $@ is missing, make signoff writes it"
 	@exit 1
