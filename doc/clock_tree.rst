@@ -49,31 +49,30 @@ axi_clk     14                          59
 Tap arrivals
 ------------
 
-The arrivals below are after detailed routing, from the router's extraction with the kit's rules and the routed bank's SS and FF views (``flow/top/12_finish.tcl``, ``build/pnr/top/reports/12_taps.rpt``). Times are the mean of early and late in ps. The bank's registers are its pin arrival plus the early and late internal insertion of its Liberty, not flat timing, so they are estimates.
+The arrivals below are after detailed routing and the ECO stage, from the router's extraction with the kit's rules and the routed bank's SS and FF views (``flow/top/13_finish.tcl``, ``build/pnr/top/reports/13_taps.rpt``, route-13). Times are the mean of early and late in ps. The bank's registers are its pin arrival plus the early and late internal insertion of its Liberty, not flat timing, so they are estimates.
 
 ======= ========= ============== ========= ========= ========= ============== ========= =========
 Leaf    SS pin    SS bank regs   SS north  SS south  FF pin    FF bank regs   FF north  FF south
 ======= ========= ============== ========= ========= ========= ============== ========= =========
-0       208.6     323.2-367.0    347.4     337.7     138.4     209.2-234.1    215.5     217.5
-1       208.2     322.8-366.6    355.3     337.3     138.0     208.8-233.7    220.9     217.1
-2       205.1     319.7-363.6    330.8     335.1     135.2     206.0-230.9    203.1     214.7
-3       204.8     319.4-363.3    338.4     347.8     135.0     205.8-230.7    208.4     221.6
-4       204.7     319.3-363.2    354.9     345.6     134.9     205.7-230.6    219.1     219.7
-5       204.1     318.7-362.5    358.2     358.0     134.4     205.2-230.1    220.8     227.9
-6       204.5     319.1-362.9    346.8     357.8     135.1     205.9-230.9    215.6     228.3
-7       202.8     317.0-360.9    none      357.1     133.9     204.5-229.4    none      227.8
+0       216.7     331.3-375.1    357.7     369.9     144.5     215.3-240.2    222.9     237.6
+1       216.7     331.3-375.2    357.5     345.9     144.5     215.3-240.2    221.6     223.6
+2       216.1     330.7-374.6    353.1     347.6     143.6     214.4-239.3    221.0     223.9
+3       215.7     330.4-374.3    367.2     354.9     143.3     214.2-239.1    223.5     227.0
+4       207.8     322.5-366.3    360.5     350.4     137.3     208.2-233.1    222.8     223.0
+5       207.8     322.4-366.3    351.8     342.2     137.3     208.1-233.1    216.0     218.9
+6       207.1     321.7-365.5    348.6     360.7     136.8     207.6-232.6    216.5     230.1
+7       205.3     319.5-363.4    none      359.6     135.5     206.1-231.0    none      229.2
 ======= ========= ============== ========= ========= ========= ============== ========= =========
 
 ====================================== ============ ============ ===========
 Figure                                 SS           FF           Target
 ====================================== ============ ============ ===========
-insertion, latest register of clk      367.0 ps     234.1 ps     595 ps
-skew, registers of clk at both levels  50.0 ps      32.3 ps      100 ps
-top registers of clk, mean             347.0 ps     216.9 ps
-``axi_clk`` registers, mean            385.3 ps     223.3 ps
+insertion, latest register of clk      375.2 ps     240.2 ps     595 ps
+skew, registers of clk at both levels  55.7 ps      34.1 ps      100 ps
+top registers of clk, mean             357.7 ps     223.6 ps
+``axi_clk`` registers, mean            359.9 ps     208.6 ps
 ====================================== ============ ============ ===========
 
-- The routed trunks put the bank pins within 5.8 ps of each other at SS on route-12 (4.9 ps on route-11, 2.1 ps on route-8), the east half earlier. Most of the skew is the bank's own spread of 44 ps between its earliest and latest register.
-- On route-12, sign-off's clock check read every port register within 23.8 ps of its clock's mean at SS (limit 62.5 ps).
-- ``axi_clk`` runs through buffers alone, while ``clk`` has long trunks. On route-12 the ``axi_clk`` registers arrive 38.3 ps after the mean of the top's ``clk`` registers at SS and 6.4 ps after at FF, which the timed paths between the two clocks absorb.
-- The top's flat timing across both levels, with the sign-off netlists and parasitics of both levels (``make flat-timing``, route-12), is the measure of record: insertion 409.4 ps at SS and 265.5 ps at FF, skew 48.2 ps and 39.3 ps, and bank pin arrivals of 232.2 to 245.7 ps at SS and 154.8 to 166.0 ps at FF. The figures above come from the layout stage alone.
+- The routed trunks put the bank pins within 11.4 ps of each other at SS on route-13 (5.8 ps on route-12, 2.1 ps on route-8), the west half later. Most of the skew is the bank's own spread of 44 ps between its earliest and latest register.
+- ``axi_clk`` runs through buffers alone, while ``clk`` has long trunks. The timed paths between the two clocks absorb the difference between their means.
+- The top's flat timing across both levels, with the sign-off netlists and parasitics of both levels (``make checks`` in the clean-checkout ``make signoff`` of commit 2662d21, route-13), is the measure of record: insertion 418.4 ps at SS and 269.1 ps at FF, skew 53.7 ps and 33.8 ps, and late bank pin arrivals of 229.4 to 250.4 ps at SS and 152.0 to 169.8 ps at FF (``runs/reports/careen_l1d_clock_report.txt``). The figures above come from the layout stage alone.

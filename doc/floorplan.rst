@@ -134,7 +134,7 @@ top M9           1.600   17.280    mesh and supply pins, four straps of each net
 - The grid generator also makes supply pins of the rail ends on the die edge. The scripts remove them, which leaves the bank's supply pins on M6 alone and the top's on M9.
 - Each supply net passes the connectivity check at both levels.
 
-The static drop is shared as 1.0% in a bank and 2.0% at the top. The sign-off IR check on the current routed bank, fed at its own M6 pins, gave 0.28% on VDD and 0.29% on VSS (``build/signoff/l1d_bank/ir``). On route-12 the top's whole run read 1.60% on VDD and on VSS, fed at every one of its M9 pin shapes, since no bump map is given yet (``runs/top_route12.rst``).
+The static drop is shared as 1.0% in a bank and 2.0% at the top. The sign-off IR check on the current routed bank, fed at its own M6 pins, gave 0.28% on VDD and 0.29% on VSS (``build/signoff/l1d_bank/ir``). The top's run in the clean-checkout ``make signoff`` of route-13 read 1.60% (11.2 mV), fed at every one of its M9 pin shapes, since no bump map is given yet (``runs/closure.rst``), as on route-12.
 
 Taps
 ----

@@ -3,40 +3,81 @@ Careen-L1D integration
 
 Careen-L1D is delivered as one hard block, ``careen_l1d``, of 725.760 x 180.900 um in ASAP7. It holds eight placed copies of the hardened bank ``l1d_bank`` (``u_bank0`` to ``u_bank7``) in one row between a north and a south strip. The load-store interface is on the north edge, the fill and eviction buses on the south edge, and AXI4-Lite and scan on the west edge. Signals route on M2 to M7 over the rails on M1, and M8 and M9 carry the supply mesh. The floorplan and clock tree are described in *Careen-L1D floorplan* and *Careen-L1D clock tree*, and the ports in *Careen-L1D interface*.
 
-Both levels give ``SIGNOFF PASS`` in a whole run of the sign-off command on their final layouts: the bank on its route and the top on route-12, with flat timing across both levels as in *Careen-L1D clock tree* (``runs/reports/l1d_bank_signoff.txt``, ``runs/reports/careen_l1d_signoff.txt``, ``runs/top_route12.rst``). The project's own open items are in ``signoff/pending``: the north strip's soft overflow at global route, and the locked cell counts, which are twice the requirements' estimates. The static drop was judged with the top fed at all of its M9 pin shapes, since no bump map is given yet, and SRAM figures rest on typical-only views and are estimates.
+Both levels give ``SIGNOFF PASS`` in ``make signoff`` from a clean checkout of commit 2662d21 (route-13 at the top), which rebuilt both levels from the committed files, ran the sign-off command at each level and then the project's own checks (``runs/closure.rst``, ``runs/reports/l1d_bank_signoff.txt``, ``runs/reports/careen_l1d_signoff.txt``). Every figure below names its run. The static drop was judged with the top fed at all of its M9 pin shapes, since no bump map is given yet, and SRAM figures rest on typical-only views and are estimates.
 
 Hand-over views
 ---------------
 
-``make handoff`` builds both levels to GDS if needed and copies their views into ``build/handoff/``.
+``make handoff`` writes the views into ``build/handoff/`` after ``make signoff``. Every view is a file target with its inputs as prerequisites, so a missing input stops the build with its name, and nothing is skipped.
 
-=============================== =======================================================================
-File                            Contents
-=============================== =======================================================================
-``careen_l1d.gds``              top layout, with the banks' layout merged in
-``l1d_bank.gds``                bank layout
-``l1d_bank.lef``                bank abstract, obstructions clipped to the outline
-``l1d_bank_SS.lib``             bank timing model at SS, with the clock tree arcs of the bank's own tree
-``l1d_bank_TT.lib``             the same at TT
-``l1d_bank_FF.lib``             the same at FF
-``careen_l1d_flat.v``           routed netlists of the top and the bank in one file
-``careen_l1d.spef``             top parasitics, banks as blocks
-``l1d_bank.spef``               parasitics of one bank, read once for each instance
-``constraints/``                ``func`` and ``shift`` constraints of both levels and their port files
-``h_tree.tcl``                  the H-tree script (``flow/top/8_clock_tree.tcl``)
-``clock_taps.rpt``              tap arrivals at SS and FF (``build/pnr/top/reports/12_taps.rpt``)
-=============================== =======================================================================
+=================================== ==========================================================================================
+File                                Contents
+=================================== ==========================================================================================
+``careen_l1d.gds``                  top layout, with the banks' layout merged in
+``l1d_bank.gds``                    bank layout
+``careen_l1d.lef``                  top abstract: signal pins on their edges, obstructions on M1 to M8, ``VDD`` and ``VSS`` on M9
+``l1d_bank.lef``                    bank abstract, obstructions clipped to the outline
+``careen_l1d_SS.lib``, ``_TT``,     top timing model at each corner, with the clock tree's arcs, the banks timed by their own
+``_FF``                             models
+``l1d_bank_SS.lib``, ``_TT``,       bank timing model at each corner, with the clock tree's arcs of the bank's own tree
+``_FF``
+``careen_l1d.v``                    hierarchical netlist of ``careen_l1d`` and ``l1d_bank``, without filler and tap cells
+``careen_l1d_flat.v``               the whole block as one module, bank cells named by their path (``u_bank3/...``)
+``careen_l1d_top_SS.spef``, ``_FF`` parasitics of the top's own nets
+``l1d_bank_SS.spef``, ``_FF``       parasitics of one bank, read under each of ``u_bank0`` to ``u_bank7``
+``spef_map.txt``                    instance path, corner and SPEF file
+``careen_l1d.func.SS.sdc`` and      the top's constraints by mode and corner, with the clock reference as fixed delays
+``.func.FF``, ``.shift.SS``,
+``.shift.FF``
+``l1d_bank.func.SS.sdc`` and        the bank's own constraints, resolved the same way from the bank alone
+the same three
+``l1d_bank_budgets.csv``            every bank port or bus: direction, layer, edge, clock, maximum and minimum delay, driver, load
+``clock_report.txt``                tap arrivals, insertion and skew of every register group, and the worst hold across each
+                                    bank's boundary in both directions, at SS and FF, from flat timing
+``clock_tree/``                     the H-tree scripts (``8_clock_tree.tcl``, ``clock_taps.tcl``)
+``careen_l1d_scan_chains.txt``,     chain order of each level, as the stitching stage wrote it
+``l1d_bank_scan_chains.txt``
+``timing/``                         the resolved clock references, and the slacks of the check below
+=================================== ==========================================================================================
 
 - The SRAM macros have no GDS in the kit. They are empty cells in both GDS files, and must be taken as black boxes by their LEF.
-- The netlist keeps the hierarchy. The top instantiates ``l1d_bank`` eight times, and flat timing reads ``l1d_bank.spef`` under each instance path.
-- Both netlists still contain the filler and tap cells, which have no logic.
-- ``h_tree.tcl`` is a copy for reading. It runs only from the repository, where it takes ``flow/top/settings.tcl`` and ``flow/top/clock_taps.tcl``.
-- Both levels' SDC files take their port delays from the mean clock arrival of the built tree through the sign-off command's SDC helper. Outside the project, those lines need the helper or a fixed reference in its place.
+- The top's abstract blocks M8 too, since it carries the supply mesh. Its M9 straps reach 9 nm past the north and south die edges, as they do in the layout.
+- The timing models are written one corner to a session from constraints without ``set_driving_cell``, so the fast model keeps the fast clock-to-output and the inputs see an ideal edge. The top's models time the layout's own extraction, while the SPEF files are those of the sign-off run, which reads about 8% less wire capacitance.
+- The flat netlist is proven equal to the hierarchical one by the equivalence checker (``make equiv-handoff``), with the scan ports on both sides and ``scan_en`` free, so the chains are compared too. Both are written from the sign-off run's netlists.
+- The SPEF of both levels come from the sign-off run's extraction, which serves SS and FF alike, so the two corners' files are the same. Flat timing reads the bank's file once under each instance path (``read_spef -path``).
+
+Constraints for chip integration
+--------------------------------
+
+The project's constraints take their port delays from the mean clock arrival of the built tree through the sign-off command's SDC helper. The hand-off SDC replaces that reference by fixed delays. For each clock, the register whose arrival is nearest the mean is taken, and its late arrival serves input maximum and output minimum delays, its early arrival input minimum and output maximum. The values, from the sign-off netlists and parasitics of 2662d21, are in ps.
+
+=========================== ============================================ =============== ===============
+Level and clock             Reference register                           SS early / late FF early / late
+=========================== ============================================ =============== ===============
+``careen_l1d``, ``clk``     ``u_bank3/u_merge_buffer.entry_mask[15][5]`` 328.0 / 381.5   215.2 / 248.7
+``careen_l1d``, ``axi_clk`` ``u_config.inject_bit_b[5]``                 337.1 / 381.1   196.0 / 220.5
+``l1d_bank``, ``clk``       ``fill_slot_set[1][6]``                      115.2 / 139.8   70.7 / 84.4
+=========================== ============================================ =============== ===============
+
+A fresh timer session without the helper, on the hand-off netlists and SPEF, reads the hand-off SDC and gives the worst slacks of flat timing within 1 ps (``build/handoff/timing/slack_check.txt``):
+
+====== ====== =============== ============ ============== ===========
+Mode   Corner Setup, hand-off Setup, flat  Hold, hand-off Hold, flat
+====== ====== =============== ============ ============== ===========
+func   SS     86.66           86.7         37.63          37.6
+func   FF     236.46          236.5        14.12          14.1
+shift  SS     7,728.49        7,728.5      37.63          37.6
+shift  FF     7,845.73        7,845.7      14.12          14.1
+====== ====== =============== ============ ============== ===========
+
+Slacks are in ps. The flat figures are those of ``make checks`` in the same ``make signoff``.
+
+The session runs in the layout tool's timer (``make handoff-timing``). Plain OpenSTA keeps one parasitic network for each driver, so a net across a bank's edge keeps only the SPEF read last and the clock reached the bank registers 45 to 160 ps early on route-12. An integrator's timer must join the two levels' parasitics across each bank's edge.
 
 Partition budgets
 -----------------
 
-The bank's ports are budgeted from the two critical stages, as derived in *Careen-L1D specification*, section Partition budgets. Delays count from the mean arrival of ``clk`` at the bank's registers. Every minimum delay is 0 ps, inputs are driven by a BUFx4_ASAP7_75t_R and outputs carry 4 fF.
+The bank's ports are budgeted from the two critical stages, as derived in *Careen-L1D specification*, section Partition budgets. Delays count from the mean arrival of ``clk`` at the bank's registers. Every minimum delay is 0 ps, inputs are driven by a BUFx4_ASAP7_75t_R and outputs carry 4 fF. ``l1d_bank_budgets.csv`` lists them port by port, from the bank's constraints and abstract.
 
 ====== ========= ============================================================================
 Dir    Max (ps)  Bank ports
@@ -71,29 +112,31 @@ Clock
 
 ``clk`` enters on M7 at the centre of the north edge (362.896, 180.865 um). From there a symmetric binary H-tree of BUFx16f_ASAP7_75t_L cells runs along one trunk row in the north strip on M6 and drops on M7 to the clock pin at the centre of each bank, which is 1.0 x 0.160 um on M6. Every branch from the pin to a bank passes the same four buffers and the same wire. Each bank builds its own tree from that pin. The top's own registers hang from north and south taps at each leaf, behind delay buffers that bring their mean arrival to that of the banks' registers. ``axi_clk`` enters on the west edge, has a tree of its own, and is matched the same way. It is a synchronous half-rate clock from the same source, in phase with ``clk``.
 
-The insertion target is 595 ps and the skew target 100 ps, both over every register of ``clk`` at both levels. The current layout gives the figures below (``build/pnr/top/reports/12_taps.rpt``, from the layout's own extraction). The banks' registers are taken as the bank pin's arrival plus the early and late tree arcs of the bank's Liberty, so they are estimates until flat timing confirms them.
+The insertion target is 595 ps and the skew target 100 ps, both over every register of ``clk`` at both levels. The figures below are from flat timing of both levels on the sign-off netlists and parasitics of 2662d21 (``build/handoff/clock_report.txt``, excerpt in ``runs/reports/careen_l1d_clock_report.txt``), in ps.
 
-======================================== ============== ============== ========
-Figure                                   SS             FF             Target
-======================================== ============== ============== ========
-arrival at the bank clock pins           202.8-208.6    133.9-138.4
-bank's own tree (Liberty arcs)           114.2-158.5    70.6-95.7
-insertion, latest register of ``clk``    367.0          234.1          595
-skew, registers of ``clk``, both levels  50.0           32.3           100
-top registers of ``clk``, mean           347.0          216.9
-``axi_clk`` registers, mean              385.3          223.3
-======================================== ============== ============== ========
+========================================== ============== ============== ========
+Figure                                     SS             FF             Target
+========================================== ============== ============== ========
+arrival at the bank clock pins, late       229.4-250.4    152.0-169.8
+insertion, latest register of ``clk``      418.4          269.1          595
+skew, registers of ``clk``, both levels    53.7           33.8           100
+skew within each bank                      31.5           18.8
+skew of the top's ``clk`` registers        36.9           28.6
+skew of the ``axi_clk`` registers          1.8            1.7
+worst hold, top to bank                    +134.2         +58.8
+worst hold, bank to top                    +87.8          +36.0
+========================================== ============== ============== ========
 
-All figures are in ps, from route-12. Flat timing of both levels on the sign-off netlists and parasitics (``make flat-timing``, route-12) reads an insertion of 409.4 ps at SS and 265.5 ps at FF and a skew of 48.2 ps and 39.3 ps.
+The clock report gives the worst hold across the boundary for each bank and direction. The top's layout stage reports its own view of the taps in ``build/pnr/top/reports/13_taps.rpt``, from the router's extraction and the banks' Liberty arcs.
 
 Power
 -----
 
-- Supply pins are ``VDD`` and ``VSS`` on M9 at the top (42 pin shapes of each in the routed DEF of route-12), the straps of a 1.6 um mesh at a 17.28 um pitch. M8 carries the second layer of the mesh, 1.6 um wide at a 21.6 um pitch. The mesh is meant to be fed from bumps on M9.
+- Supply pins are ``VDD`` and ``VSS`` on M9 at the top (42 pin shapes of each), the straps of a 1.6 um mesh at a 17.28 um pitch. M8 carries the second layer of the mesh, 1.6 um wide at a 21.6 um pitch. The mesh is meant to be fed from bumps on M9.
 - Each bank has its supply pins on M6 (51 shapes per net), and the top reaches them by V6 to V8 stacks from its M9 straps.
 - The static IR drop is shared out as 1.0% in a bank and 2.0% at the top (``signoff/l1d_bank.limits.toml``, ``signoff/careen_l1d.limits.toml``), since the drops of the two levels add.
-- The bank's sign-off run on the current layout measured 0.28% on VDD and 0.29% on VSS of 0.70 V, with ideal supplies at its M6 pins, at 30.2 mW (``build/signoff/l1d_bank/ir``, ``build/signoff/l1d_bank.whole.log``). The SRAMs count as 1.8 mW per 256x64 and 1.0 mW per 256x32.
-- The top's drop has not been measured. The last top sign-off run that reached the power and IR checks stopped there, because the workload failed on its netlist (``build/signoff/careen_l1d.tl.log``).
+- The bank's sign-off run measured 0.29% of 0.70 V with ideal supplies at its M6 pins, at 30.2 mW. The SRAMs count as 1.8 mW per 256x64 and 1.0 mW per 256x32.
+- The top's sign-off run measured 1.60% (11.2 mV) with ideal supplies at its 42 M9 pin shapes of each net, at 250.9 mW, of which the eight banks take 241.7 mW (30.2 mW each, from the bank's own run). A bump map would move the feed points and raise the drop.
 
 Scan
 ----
@@ -109,13 +152,12 @@ Chain    Through                               Clock       Flops
 ======== ===================================== =========== ======
 
 - Every register is an SDFH scan flop, which gives QN = not SI in shift. Each chain stage inverts, so a bit shifted through n flops comes out inverted n times.
-- The chain order is written by the stitching stage to ``build/pnr/bank/scan_chains.txt`` and ``build/pnr/top/scan_chains.txt``. These two reports are not yet among the hand-over files.
-- The scan shift simulation (``make scan-shift``) passed every chain with no mismatch on an earlier routed layout (``build/checks/routed/scan_shift_top.txt``). It has not been run on the current one.
+- The chain order of each level is among the hand-over files (``careen_l1d_scan_chains.txt``, ``l1d_bank_scan_chains.txt``).
+- The scan shift simulation (``make scan-shift``, part of ``make checks``) shifted every chain on the sign-off netlists of both levels, over 3,859 cycles, with no mismatch.
 
 What is estimated
 -----------------
 
-- The SRAMs (fakeram_256x64, fakeram7_256x32) have a typical timing view only, which serves every corner. Their cell delays are derated by 10% either way at both levels, and every slack through them is an estimate. This holds for the bank's Liberty views too.
+- The SRAMs (fakeram_256x64, fakeram7_256x32) have a typical timing view only, which serves every corner. Their cell delays are derated by 10% either way at both levels, and every slack through them is an estimate. This holds for the bank's and the top's Liberty views too.
 - Their power is the stated 1.8 and 1.0 mW, so power and IR drop are estimates.
-- The tap report's bank figures rest on the bank's Liberty, not on flat timing.
-- Flat timing across both levels with extracted parasitics (``make flat-timing``), which gives the cross-boundary hold slack at both corners, has not been run on the current layout. Its last figures in ``build/checks/routed/flat_timing_func.txt`` belong to an earlier layout, and the hand-over files do not yet hold its report.
+- The top's drop was found with ideal supplies at every M9 pin shape. Drop from a real bump map will be higher.

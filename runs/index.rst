@@ -59,4 +59,7 @@ gr-13g low-row adjustment     careen_l1d global route     +98.8     0         +1
 gr-13h soft band              careen_l1d global route     +65.6     0         +15.0           2 (1)     \-     \-           top_route13
 gr-13i hard band              careen_l1d detailed place   \-        \-        \-              \-        \-     \-           top_route13
 route-13                      careen_l1d GDS              +88.1     0         +14.6           0 (0)     0      \-           top_route13
+signoff-14                    l1d_bank   full sign-off    +93.4     0         +17.4 (FF)      0         0      3,381.4      closure
+signoff-15                    careen_l1d full sign-off    +110.8    0         +14.1 (FF)      \-        0      2,706.3      closure
+flat-6                        both       sign-off netlist +86.7     0         +14.1 (FF)      \-        \-     29,757.3     closure
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================

@@ -3,18 +3,18 @@ careen_l1d,bench_cycles,4307
 careen_l1d,bench_load_rate,2
 careen_l1d,bench_single_bank_store_rate,0.496
 careen_l1d,bench_store_rate,1
-careen_l1d,cell_area_um2,2694.53
+careen_l1d,cell_area_um2,2706.25
 careen_l1d,core_area_um2,131290
 careen_l1d,die_area_um2,131290
 careen_l1d,excepted_endpoints,0
 careen_l1d,exceptions,2
-careen_l1d,hold_slack_ns,0.003749
+careen_l1d,hold_slack_ns,0.014129
 careen_l1d,period_ns,1.25
-careen_l1d,power_mw,250.965
-careen_l1d,setup_slack_ns,0.128791
+careen_l1d,power_mw,250.923
+careen_l1d,setup_slack_ns,0.110809
 careen_l1d,synth_cells,11952
 careen_l1d,timed_endpoints,17252
-careen_l1d,wire_length_um,354752
+careen_l1d,wire_length_um,367494
 l1d_bank,bench_cycles,4307
 l1d_bank,bench_load_rate,2
 l1d_bank,bench_single_bank_store_rate,0.496
