@@ -51,6 +51,11 @@ The peak memory of the CI run's own processes, sampled every 3 seconds, was 32.3
 
 In ci-3 the mutant step at the top spent 9.0 minutes on its proofs, 2.0 minutes on the mutant runs and 3.8 minutes on the survivor, and the bank's mutants followed in 63 seconds.
 
+On the closure code
+-------------------
+
+A last run (ci-4) from a clean clone of commit ff6fce4, which adds the hand-off rules, their fault cases and the top's new layout stages, passed all 17 steps in 18.3 minutes (1,099 s). The mutant step set the time alone, and the second lane ended after about 8 minutes. A hand-off build ran beside it for its first three minutes.
+
 Not measured and still open
 ---------------------------
 
