@@ -35,7 +35,7 @@ SRAM timing, power and IR figures rest on the macros' typical-only views, with a
 
 ## Open items
 
-- The deck has judged 278 of the top's 1,387 windows on route-13 (the default draw). Six draws on route-12 passed.
+- The deck has judged two draws of 278 of the top's 1,387 windows on route-13 (the default and seed 7), both with no fault. Six draws on route-12 passed.
 - The top's drop was judged with ideal supplies at all 42 M9 pin shapes of each net, since no bump map is given.
 - The top's M9 supply straps reach 9 nm past its north and south edges, and its abstract shows them so.
 - The hand-off SDC was checked in the layout tool's timer, which joins the two levels' SPEF across each bank's edge. Plain OpenSTA does not (`doc/integration.rst`).
