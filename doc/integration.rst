@@ -8,7 +8,7 @@ Both levels give ``SIGNOFF PASS`` in ``make signoff`` from a clean checkout of c
 Hand-over views
 ---------------
 
-``make handoff`` writes the views into ``build/handoff/`` after ``make signoff``. Every view is a file target with its inputs as prerequisites, so a missing input stops the build with its name, and nothing is skipped.
+``make handoff`` writes the views into ``build/handoff/`` after ``make signoff``, from that run's netlists and parasitics. After ``make release``, it takes the release runs' with ``SIGNOFF_TOP_DIR=build/signoff/careen_l1d.release`` and ``SIGNOFF_BANK_DIR=build/signoff/l1d_bank.release``, as for release 1.0 (``runs/release.rst``). Every view is a file target with its inputs as prerequisites, so a missing input stops the build with its name, and nothing is skipped.
 
 =================================== ==========================================================================================
 File                                Contents

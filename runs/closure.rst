@@ -50,5 +50,5 @@ The locked limits now hold die-area goals of 131,290 um2 for ``careen_l1d`` and 
 What was not run
 ----------------
 
-- The deck judged 278 of the top's 1,387 windows in the whole run (the default draw). A second draw on route-13 (``signoff run signoff/careen_l1d.toml --only drc --seed 7``) judged 278 more windows with no fault. The other windows were not judged.
+- The deck judged 278 of the top's 1,387 windows in the whole run (the default draw). A second draw on route-13 (``signoff run signoff/careen_l1d.toml --only drc --seed 7``) judged another 278 windows with no fault. The other windows were not judged.
 - The top's drop was found with ideal supplies at all 42 M9 pin shapes of each net. No bump map is given.

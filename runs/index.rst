@@ -63,4 +63,7 @@ signoff-14                    l1d_bank   full sign-off    +93.4     0         +1
 signoff-15                    careen_l1d full sign-off    +110.8    0         +14.1 (FF)      \-        0      2,706.3      closure
 flat-6                        both       sign-off netlist +86.7     0         +14.1 (FF)      \-        \-     29,757.3     closure
 signoff-16                    careen_l1d deck, seed 7     \-        \-        \-              \-        0      \-           closure
+release-1                     l1d_bank   release bars     +93.4     0         +17.4 (FF)      0         0      3,381.4      release
+release-1                     careen_l1d release bars     +110.8    0         +14.1 (FF)      \-        0      2,706.3      release
+flat-7                        both       release netlist  +86.7     0         +14.1 (FF)      \-        \-     29,757.3     release
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================

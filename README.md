@@ -4,7 +4,7 @@ Careen-L1D is the 64 KB, four-way, sum-addressed L1 data cache of one server cor
 
 ![Careen-L1D, routed](doc/images/careen_l1d_small.png)
 
-**Status: signed off at both levels.** `make signoff` from a clean checkout of commit 2662d21 rebuilt both levels from the committed files and gave SIGNOFF PASS for the bank partition `l1d_bank` and the top `careen_l1d` (route-13), and the project's own checks passed on the same layouts (`runs/closure.rst`, `runs/reports/l1d_bank_signoff.txt`, `runs/reports/careen_l1d_signoff.txt`, `runs/reports/closure_checks.txt`). The top's whole run takes about 80 minutes at two cores, alone on the machine, because its mutant proofs take about 15 GB each. Nothing stands in `signoff/pending`. What remains open is listed below the table.
+**Status: release 1.0, signed off at both levels.** `make signoff` from a clean checkout of commit 2662d21 rebuilt both levels from the committed files and gave SIGNOFF PASS for the bank partition `l1d_bank` and the top `careen_l1d` (route-13), and the project's own checks passed on the same layouts (`runs/closure.rst`, `runs/reports/l1d_bank_signoff.txt`, `runs/reports/careen_l1d_signoff.txt`, `runs/reports/closure_checks.txt`). The top's whole run takes about 80 minutes at two cores, alone on the machine, because its mutant proofs take about 15 GB each. Nothing stands in `signoff/pending`. What remains open is listed below the table.
 
 ## Targets and results
 
@@ -67,3 +67,7 @@ The project needs the `signoff` command, the ASAP7 kit in `$FLOW_HOME/platforms/
 - [doc/models.rst](doc/models.rst): what the Murphi models check and found
 - [doc/integration.rst](doc/integration.rst): what chip integration receives
 - [runs/index.rst](runs/index.rst): every run with its figures, and a record of each run that decided something
+
+## Release
+
+This is release 1.0, commit 9851da9. From a clean checkout of it, `make release` gave SIGNOFF PASS with the release bars at both levels, every figure of the table above read the same, and `make handoff` built every view of [doc/integration.rst](doc/integration.rst) (`runs/release.rst`, `runs/reports/l1d_bank_release.txt`, `runs/reports/careen_l1d_release.txt`). The release leaves open what is listed under Open items. A clean-clone CI run (`make ci`) passes its 17 steps in about 18 minutes (`runs/ci_time.rst`).
