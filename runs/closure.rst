@@ -1,7 +1,7 @@
 Closure: make signoff from a clean checkout
 ===========================================
 
-``make signoff`` ran from a clean clone of commit 2662d21 with an empty build folder, beside ``../shared`` so that the lock was compared. It synthesized both levels, built the bank and the top (route-13) to GDS from the committed files, ran the sign-off command on each level with ``--record`` (the bank at four cores, then the top alone at two) and then the project's own checks. It took 102 minutes, of which the bank's run took about 20 and the top's about 80. Both levels give ``SIGNOFF PASS``, and every own check passed.
+``make signoff`` ran from a clean clone of commit 2662d21 with an empty build folder, placed where the lock check finds the locked limits, so that they were compared. It synthesized both levels, built the bank and the top (route-13) to GDS from the committed files, ran the sign-off command on each level with ``--record`` (the bank at four cores, then the top alone at two) and then the project's own checks. It took 102 minutes, of which the bank's run took about 20 and the top's about 80. Both levels give ``SIGNOFF PASS``, and every own check passed.
 
 ::
 

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 9851da9. From a clean clone of it, beside ``../shared`` so that the lock was compared, we rebuilt both levels (``make route-bank route-top``, 227 s), ran the release bars at both levels (``make release``, which runs the sign-off command with ``--release`` and its own ``--out`` at each level), then the project's own checks and the hand-off views on those runs' netlists and parasitics::
+Release 1.0 is commit 9851da9. From a clean clone of it, placed where the lock check finds the locked limits, we rebuilt both levels (``make route-bank route-top``, 227 s), ran the release bars at both levels (``make release``, which runs the sign-off command with ``--release`` and its own ``--out`` at each level), then the project's own checks and the hand-off views on those runs' netlists and parasitics::
 
    make route-bank route-top
    make release
