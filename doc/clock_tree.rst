@@ -46,6 +46,17 @@ south 0-7   2, 2, 2, 2, 2, 3, 3, 3      128, 128, 131, 153, 166, 131, 128, 128
 axi_clk     14                          59
 =========== =========================== ===================================
 
+Gated groups
+------------
+
+Release 1.1 puts clock gates on the macros and on the register groups that hold their value in most cycles (Careen-L1D specification, Clock gating). The H-tree and its taps are unchanged, and the tree is built through each gate.
+
+- A gate is placed beside its flops or its macro, and is a sink of the tree that fed those flops in release 1.0.
+- A register gate's clock pin gets an earlier target by its own delay and that of the tree below it, so that its flops arrive with the ungated flops of the same tap, within the skew target of 100 ps across both levels.
+- A macro's gate hangs where the macro's clock pin hung, and the macro's clock arrives later by the gate's delay. The macro's input and output paths absorb it.
+- The bank's clock arcs are written again from the gated bank, and the top's delay buffers are matched again to them.
+- Each gated group's arrival is reported at SS and FF in the clock report, beside the ungated registers of its tap.
+
 Tap arrivals
 ------------
 

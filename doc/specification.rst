@@ -207,10 +207,60 @@ clk              north      1.25 ns      10 ns
 axi_clk          west       2.5 ns       10 ns
 ================ ========== ============ ===============================================
 
-The modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en`` at 1, both clocks at 100 MHz). Every register becomes an SDFH scan flop after the floorplan, chains are stitched by location after a first global placement, and no chain mixes the two clocks. Each bank's chain comes out on its own scan ports, and the top links it to ``scan_in[b]`` and ``scan_out[b]``. Clock gates, if any, are ICG cells behind a wrapper with their SE pin on ``scan_en``. Both resets are synchronous, so no register has an asynchronous reset.
+The modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en`` at 1, both clocks at 100 MHz). Every register becomes an SDFH scan flop after the floorplan, chains are stitched by location after a first global placement, and no chain mixes the two clocks. Each bank's chain comes out on its own scan ports, and the top links it to ``scan_in[b]`` and ``scan_out[b]``. Both resets are synchronous, so no register has an asynchronous reset.
+
+Clock gating
+------------
+
+Every clock gate is an instance of ``l1d_clock_gate``, which synthesis builds as one integrated clock gate cell (ICGx2_ASAP7_75t_R) and simulation runs as that cell's latch and AND: the enable is taken while the clock is low and opens the next rising edge alone. Its test enable is ``scan_en``, so shift mode clocks every flop and the scan chains are those of release 1.0. The enable of a gate is a register, or logic of the cycle's request registers and registered state, never the decode of a summed index. A gate whose flops have a synchronous reset takes that reset into its enable.
+
+Macros
+~~~~~~
+
+Each macro has a gate of its own, whose enable is the macro's ``ce_in``, so a macro is clocked only in the cycles in which it is read or written:
+
+================================ ===================================================
+Operation                        Macros clocked
+================================ ===================================================
+load read                        all six
+drain or scrub read              the entry's way and ``u_check``
+eviction read                    the evicted way and ``u_check``
+fill read (A+3)                  ``u_check`` and ``u_utag``
+fill write (A+4)                 the fill's way, ``u_check`` and ``u_utag``
+drain or scrub write             the entry's way and ``u_check``
+================================ ===================================================
+
+A macro that is not clocked keeps its last read data on its outputs. Only the outputs of the macros that an operation clocks are used in the cycle after it.
+
+Registers
+~~~~~~~~~
+
+================================= ======= ============================================================
+Group                             Level   Enable
+================================= ======= ============================================================
+merge-buffer entry (set, way,     bank    the entry is allocated, or a store merges into it
+data, mask), one gate an entry
+merge-buffer entry age            bank    the entry is allocated, or it is valid and below 64
+forwarding capture data, a way    bank    the load gets the array (cycle A)
+read data and syndromes           bank    a load, drain or eviction read the array in the cycle before
+drain hold registers              bank    a drain reads, captures its corrected word or writes
+eviction data register            bank    an eviction's corrected word is ready (G+2)
+fill line register, a bank        top     ``fill_valid`` while ``fill_ready`` is high
+eviction data register, a bank    top     the banks' eviction data is valid this cycle
+AXI4-Lite register file           top     the register's write or read, or ``axi_rst_n`` low
+================================= ======= ============================================================
+
+Hit, way, ECC flags, conflict, error events and every stage-valid bit are captured in every cycle and cleared in idle cycles, so no response or error event repeats from a held register. The top's valid-bit array stays ungated, because gating groups of sets would gather its flops away from the north tap columns that they hang from.
+
+Resets with gated state
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rst_n`` alone clears the valid and stage bits, which are ungated. The gated data registers of both levels keep their contents, which nothing reads until a new request loads them, because the valid bits that qualify them are clear.
+- ``axi_rst_n`` alone clears the AXI4-Lite register file. Its gates open while ``axi_rst_n`` is low, so the clear is captured in mid-traffic, and the ``clk`` side then takes the cleared way-disable mask as usual.
+- In the first cycle after either reset ends, every gate takes its enable from the new request as in any other cycle.
 
 Partition budgets
------------------
+------------------
 
 The bank's ports are timed against the bank clock pin's mean arrival, from the stage budgets of the two critical stages:
 
