@@ -10,6 +10,8 @@ ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
 cell_libs = $(foreach vt,$(SYNTH_VT),$(foreach group,INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))) $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+# Synthesis takes the clock gate as the library's cell, and simulation as its model in rtl/.
+synth_files = $(patsubst rtl/l1d_clock_gate.sv,flow/synth/l1d_clock_gate.sv,$(call design_files,$(1)))
 
 .PHONY: synth-bank synth-top equiv-bank equiv-top
 synth-bank: build/synth/l1d_bank/l1d_bank.v
@@ -20,9 +22,9 @@ equiv-top: build/eqcheck/careen_l1d/pass
 # SYNTHESIS
 # $(1) level, $(2) views of black boxes
 define synth_rules
-build/synth/$(1)/$(1).v: tools/synth.tcl designs/$(1).json $$(call design_files,$(1)) $$(wildcard constraints/$(1).*.sdc) $(2)
+build/synth/$(1)/$(1).v: tools/synth.tcl designs/$(1).json $$(call synth_files,$(1)) $$(wildcard constraints/$(1).*.sdc) $(2)
 	mkdir -p build/synth/$(1)
-	SYNTH_VT="$$(SYNTH_VT)" SYNTH_THREADS=$$(SYNTH_THREADS) SYNTH_BOX_LIBS="$(2)" gatesyn tools/synth.tcl $(1) build/synth/$(1) $$(call design_files,$(1)) > build/synth/$(1)/synth.log 2>&1 || { tail -n 30 build/synth/$(1)/synth.log; exit 1; }
+	SYNTH_VT="$$(SYNTH_VT)" SYNTH_THREADS=$$(SYNTH_THREADS) SYNTH_BOX_LIBS="$(2)" gatesyn tools/synth.tcl $(1) build/synth/$(1) $$(call synth_files,$(1)) > build/synth/$(1)/synth.log 2>&1 || { tail -n 30 build/synth/$(1)/synth.log; exit 1; }
 	grep -h 'FLOW-04[0-9]' build/synth/$(1)/synth.log >> build/synth/$(1)/summary.txt
 	cat build/synth/$(1)/summary.txt
 endef
