@@ -3,6 +3,7 @@
  "files": [
   "rtl/l1d_ecc_pkg.sv",
   "rtl/careen_l1d.sv",
+  "rtl/l1d_clock_gate.sv",
   "rtl/l1d_bank.sv",
   "rtl/l1d_bank_align.sv",
   "rtl/l1d_bank_drain.sv",

@@ -5,6 +5,7 @@
   "rtl/l1d_ecc_encode.sv",
   "rtl/l1d_ecc_correct.sv",
   "rtl/l1d_ecc_status.sv",
+  "rtl/l1d_clock_gate.sv",
   "rtl/l1d_sram_256x64.sv",
   "rtl/l1d_sram_256x32.sv",
   "rtl/l1d_bank_align.sv",
