@@ -16,7 +16,7 @@ u_check        fakeram7_256x32       check byte of way w in bits 8w+7:8w
 u_utag         fakeram7_256x32       micro-tag of way w in bits 8w+7:8w
 ============== ===================== ===============================================
 
-Each macro sits behind a wrapper (``l1d_sram_256x64``, ``l1d_sram_256x32``). The macros have a typical Liberty view only, so their timing at SS and FF is an estimate with a 10% derate. A bank does one array operation a cycle: a read of all six macros at one set (load, drain read, fill read, eviction read), or a write (drain write: one way and the check word; fill write: one way, the check word and the micro-tag word).
+Each macro sits behind a wrapper (``l1d_sram_256x64``, ``l1d_sram_256x32``). The macros have a typical Liberty view only, so their timing at SS and FF is an estimate with a 10% derate. A bank does one array operation a cycle, at one set: a read (a load reads all six macros, a drain or eviction read its way and the check word, a fill read the check and micro-tag words), or a write (drain write: one way and the check word; fill write: one way, the check word and the micro-tag word).
 
 Check code
 ~~~~~~~~~~
@@ -171,7 +171,7 @@ Merge buffer
 An entry holds a set, a way, a doubleword of data, a byte mask and an age. Entries are kept oldest first by an age order.
 
 - Store. A store in cycle A merges its bytes into the valid entry of its (set, way), if there is one and that entry is not being written in cycle A, else it takes a free entry. A store never finds the buffer full, because ``lsu_st_ready`` leaves room for the stores in flight. When a fill of the same (set, way) is seen in the same cycle, the store is dropped, because it was accepted with or before the fill.
-- Drain. The oldest entry drains first, except that the entry of a waiting eviction drains ahead of all others. The candidate and whether it is due are registered, so the choice is made a cycle ahead. A drain reads all six macros (cycle D), copies its way's word and the check word to a hold register in D+2 while it corrects the word, and writes in D+3 or later: the entry's bytes over the corrected word, a new check byte for that way, and the other three check bytes as read. The entry stays valid, and loads forward it, until the end of the cycle of its write. A word found uncorrectable is written with its check byte XOR 0x03, unless the entry's mask is full.
+- Drain. The oldest entry drains first, except that the entry of a waiting eviction drains ahead of all others. The candidate and whether it is due are registered, so the choice is made a cycle ahead. A drain reads its way and the check word (cycle D), copies its way's word and the check word to a hold register in D+2 while it corrects the word, and writes in D+3 or later: the entry's bytes over the corrected word, a new check byte for that way, and the other three check bytes as read. The entry stays valid, and loads forward it, until the end of the cycle of its write. A word found uncorrectable is written with its check byte XOR 0x03, unless the entry's mask is full.
 - Scrub. A load whose hit word has a correctable error adds an entry with an empty mask for that (set, way) in t+5, unless an entry for it exists, the buffer is at its high-water mark, a store takes the buffer's write port in that cycle, or an eviction of that (set, way) waits. A dropped scrub is found again by the replayed load. A scrub drains like a store, so its write can never undo a drained store.
 - Fill. A fill seen in cycle A discards the entries of its (set, way) at the end of A, except one being drained, whose write comes before the fill's. That entry is marked superseded: later stores to its (set, way) take a new entry, and loads do not forward it, so a store accepted after the fill can never be written under the fill.
 - Forwarding. In cycle A of a load the bank captures, for each way, the data and mask of the entry with the load's set and that way. In t+4 each way's bytes are taken from that entry where its mask is set, and from the array elsewhere.
@@ -190,7 +190,7 @@ While ``inject_req`` is high and ``inject_ack`` is low, the next array write of 
 Eviction
 ~~~~~~~~
 
-While ``evict_req`` is high, ``evict_clear`` is the registered result of: no valid entry of (``evict_set``, ``evict_way``), none being drained, and no store of that (set, way) in the request register or at the bank's inputs. It is therefore correct from the first cycle of ``evict_req``. An eviction read in cycle G reads all six macros, corrects in G+2 and drives ``evict_data`` and ``evict_error`` from registers in G+3. An eviction's errors are logged with source 2.
+While ``evict_req`` is high, ``evict_clear`` is the registered result of: no valid entry of (``evict_set``, ``evict_way``), none being drained, and no store of that (set, way) in the request register or at the bank's inputs. It is therefore correct from the first cycle of ``evict_req``. An eviction read in cycle G reads the evicted way and the check word, corrects in G+2 and drives ``evict_data`` and ``evict_error`` from registers in G+3. ``evict_error`` is low in every other cycle, and ``evict_data`` holds its word until the next eviction. An eviction's errors are logged with source 2.
 
 Error events
 ~~~~~~~~~~~~
@@ -238,19 +238,22 @@ Registers
 ================================= ======= ============================================================
 Group                             Level   Enable
 ================================= ======= ============================================================
-merge-buffer entry (set, way,     bank    the entry is allocated, or a store merges into it
-data, mask), one gate an entry
-merge-buffer entry age            bank    the entry is allocated, or it is valid and below 64
+merge-buffer entry contents       bank    a store or scrub while the entry is the first free one, or a store of the entry's set and way that is not dropped
+merge-buffer entry age            bank    a store or scrub while the entry is the first free one, or the entry is valid and below 64
 forwarding capture data, a way    bank    the load gets the array (cycle A)
-read data and syndromes           bank    a load, drain or eviction read the array in the cycle before
-drain hold registers              bank    a drain reads, captures its corrected word or writes
+read data and syndrome, a way     bank    a load, or a drain or eviction of that way, read the array in the cycle before
+check word as read                bank    a drain read the array in the cycle before
+drain slot (entry, set, way)      bank    a drain reads into the slot, or slot 0 writes and takes slot 1's
+drain hold register, a slot       bank    the slot captures its corrected word, or slot 0 writes and takes slot 1's
 eviction data register            bank    an eviction's corrected word is ready (G+2)
 fill line register, a bank        top     ``fill_valid`` while ``fill_ready`` is high
 eviction data register, a bank    top     the banks' eviction data is valid this cycle
 AXI4-Lite register file           top     the register's write or read, or ``axi_rst_n`` low
 ================================= ======= ============================================================
 
-Hit, way, ECC flags, conflict, error events and every stage-valid bit are captured in every cycle and cleared in idle cycles, so no response or error event repeats from a held register. The top's valid-bit array stays ungated, because gating groups of sets would gather its flops away from the north tap columns that they hang from.
+An entry's contents are its set, way, data and mask, under one gate, and its age has a gate of its own. The free entry is loaded for every store or scrub, since only its valid bit waits for the late decision, and a store also merges into an entry that a drain writes in the same cycle, which the write frees. Nothing reads an entry that is not valid, so neither shows. No gated register of the bank has a reset, so no bank gate takes ``rst_n``. A bank has 64 gates: six on the macros and 58 on 2,856 of its 3,799 flops.
+
+Hit, way, ECC flags (``evict_error`` among them), conflict, error events and every stage-valid bit are captured in every cycle and cleared in idle cycles, so no response or error event repeats from a held register. The top's valid-bit array stays ungated, because gating groups of sets would gather its flops away from the north tap columns that they hang from.
 
 Resets with gated state
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -56,9 +56,9 @@ module l1d_bank #(
   output logic        err_extra_fatal,
 
   // SCAN
+  input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   // chains are stitched after placement
-  input  logic        scan_en,
   input  logic        scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        scan_out,
@@ -367,6 +367,7 @@ module l1d_bank #(
   ) u_merge_buffer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .store_valid      (st_sel_q),
     .store_set        (st_set_q),
     .store_way        (st_way_q),
@@ -409,6 +410,7 @@ module l1d_bank #(
   ) u_drain (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .candidate_valid  (candidate_valid),
     .candidate_entry  (candidate_entry),
     .candidate_set    (candidate_set),
@@ -464,12 +466,16 @@ module l1d_bank #(
   assign drain_write_now = drain_forced | (drain_now & ~drain_read_allowed);
 
   // MACRO CONTROLS
-  logic        array_read;
   logic        array_write;
   logic [7:0]  array_set;
   logic [1:0]  array_write_way;
+  logic        single_read;
+  logic [1:0]  single_read_way;
+  logic [3:0]  way_read;
   logic [3:0]  way_ce;
   logic [3:0]  way_we;
+  logic        check_ce;
+  logic        utag_ce;
   logic [63:0] way_wd;
   logic [31:0] check_wd;
   logic [31:0] utag_wd;
@@ -477,7 +483,6 @@ module l1d_bank #(
   logic [31:0] check_rd;
   logic [31:0] utag_rd;
 
-  assign array_read = fill_read_now | evict_read_now | drain_read_now | load_grant;
   assign array_write = fill_write_now | drain_write_now;
   assign array_write_way = fill_write_now ? fill_write_way : drain_write_way;
 
@@ -497,12 +502,21 @@ module l1d_bank #(
     end
   end
 
+  // A load reads all six macros, a drain or an eviction its own way and the check word,
+  // and a fill the check and micro-tag words. A macro that is not enabled gets no clock edge.
+  assign single_read = drain_read_now | evict_read_now;
+  assign single_read_way = evict_read_now ? evict_way_q : candidate_way;
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
+      way_read[w] = load_grant | (single_read & (single_read_way == 2'(w)));
       way_we[w] = array_write & (array_write_way == 2'(w));
-      way_ce[w] = array_read | way_we[w];
+      way_ce[w] = way_read[w] | way_we[w];
     end
   end
+
+  assign check_ce = load_grant | single_read | fill_read_now | array_write;
+  assign utag_ce = load_grant | fill_read_now | fill_write_now;
 
   // INJECTION
   logic        inject_armed;
@@ -561,7 +575,8 @@ module l1d_bank #(
       .we_in   (way_we[w]),
       .wd_in   (way_wd),
       .clk     (clk),
-      .ce_in   (way_ce[w])
+      .ce_in   (way_ce[w]),
+      .scan_en (scan_en)
     );
   end
 
@@ -571,7 +586,8 @@ module l1d_bank #(
     .we_in   (array_write),
     .wd_in   (check_wd),
     .clk     (clk),
-    .ce_in   (array_read | array_write)
+    .ce_in   (check_ce),
+    .scan_en (scan_en)
   );
 
   l1d_sram_256x32 u_utag (
@@ -580,11 +596,13 @@ module l1d_bank #(
     .we_in   (fill_write_now),
     .wd_in   (utag_wd),
     .clk     (clk),
-    .ce_in   (array_read | fill_write_now)
+    .ce_in   (utag_ce),
+    .scan_en (scan_en)
   );
 
   // PIPELINE, CYCLE A+1
-  logic             read_stage1;
+  logic [3:0]       read_way_stage1;    // way macros read by a load, drain or eviction
+  logic             read_check_stage1;  // check word read by a drain
   logic             read_stage1_evict;
   logic             pipe1_valid;
   logic             pipe1_conflict;
@@ -598,18 +616,20 @@ module l1d_bank #(
   logic             pipe1_upper_keep;
   logic [7:0]       pipe1_sign_select;
   logic [7:1]       pipe1_extend;
-  logic [3:0][63:0] pipe1_forward_data;
+  logic [63:0]      pipe1_forward_data [4];
   logic [3:0][7:0]  pipe1_forward_mask;
   logic [1:0]       evict_way_stage1;
   logic [7:0]       evict_set_stage1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_stage1 <= 1'b0;
+      read_way_stage1 <= '0;
+      read_check_stage1 <= 1'b0;
       read_stage1_evict <= 1'b0;
       pipe1_valid <= 1'b0;
     end else begin
-      read_stage1 <= load_grant | drain_read_now | evict_read_now;
+      read_way_stage1 <= way_read;
+      read_check_stage1 <= drain_read_now;
       read_stage1_evict <= evict_read_now;
       pipe1_valid <= load_request;
     end
@@ -627,10 +647,28 @@ module l1d_bank #(
     pipe1_upper_keep <= load_upper_keep;
     pipe1_sign_select <= load_sign_select;
     pipe1_extend <= load_extend;
-    pipe1_forward_data <= forward_data;
     pipe1_forward_mask <= load_grant ? forward_mask : '0;
     evict_way_stage1 <= evict_way_q;
     evict_set_stage1 <= evict_set_q;
+  end
+
+  // Forwarding data of each way, loaded only for a load that gets the array
+  for (genvar w = 0; w < 4; w++) begin : g_forward
+    logic        forward_clk;
+    logic [63:0] data_q;
+
+    l1d_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (load_grant),
+      .scan_en   (scan_en),
+      .gated_clk (forward_clk)
+    );
+
+    always_ff @(posedge forward_clk) begin
+      data_q <= forward_data[w];
+    end
+
+    assign pipe1_forward_data[w] = data_q;
   end
 
   // Forwarding merge, alignment and syndromes from the macro outputs
@@ -690,18 +728,44 @@ module l1d_bank #(
   end
 
   // READ REGISTERS
-  // Aligned data of each way for a load, the raw doubleword for a drain or an eviction
+  // Aligned data of each way for a load, the raw doubleword for a drain or an eviction.
+  // A way's registers load only after its macro was read, so they never take a stale output.
   logic [63:0] read_data_q [4];
   logic [7:0]  syndrome_q  [4];
 
-  always_ff @(posedge clk) begin
-    if (read_stage1) begin
-      for (int w = 0; w < 4; w++) begin
-        read_data_q[w] <= aligned_word[w];
-        syndrome_q[w] <= syndrome_d[w];
-      end
-      check_q <= check_rd;
+  for (genvar w = 0; w < 4; w++) begin : g_read_register
+    logic        read_clk;
+    logic [63:0] data_q;
+    logic [7:0]  syndrome;
+
+    l1d_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (read_way_stage1[w]),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      data_q <= aligned_word[w];
+      syndrome <= syndrome_d[w];
     end
+
+    assign read_data_q[w] = data_q;
+    assign syndrome_q[w] = syndrome;
+  end
+
+  // The check word as read goes only to a drain's hold register
+  logic check_read_clk;
+
+  l1d_clock_gate u_check_read_gate (
+    .clk       (clk),
+    .enable    (read_check_stage1),
+    .scan_en   (scan_en),
+    .gated_clk (check_read_clk)
+  );
+
+  always_ff @(posedge check_read_clk) begin
+    check_q <= check_rd;
   end
 
   // PIPELINE, CYCLE A+2
@@ -812,17 +876,25 @@ module l1d_bank #(
     .fatal     (corrected_fatal)
   );
 
-  always_ff @(posedge clk) begin
-    if (read_stage2_evict) begin
-      evict_data <= corrected_data;
-    end
+  // EVICTION DATA
+  logic evict_data_clk;
+
+  l1d_clock_gate u_evict_gate (
+    .clk       (clk),
+    .enable    (read_stage2_evict),
+    .scan_en   (scan_en),
+    .gated_clk (evict_data_clk)
+  );
+
+  always_ff @(posedge evict_data_clk) begin
+    evict_data <= corrected_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       evict_error <= 1'b0;
-    end else if (read_stage2_evict) begin
-      evict_error <= corrected_fatal;
+    end else begin
+      evict_error <= read_stage2_evict & corrected_fatal;
     end
   end
 

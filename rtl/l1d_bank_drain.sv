@@ -4,6 +4,7 @@ module l1d_bank_drain #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // CANDIDATE FROM THE MERGE BUFFER
   input  logic                candidate_valid,
@@ -53,7 +54,7 @@ module l1d_bank_drain #(
   logic [1:0]         slot_way   [2];
   logic [63:0]        hold_data  [2];
   logic [31:0]        hold_check [2];
-  logic [1:0]         hold_fatal;
+  logic               hold_fatal [2];
 
   logic new_slot;
   logic set_in_flight;
@@ -131,32 +132,75 @@ module l1d_bank_drain #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_write) begin
-      slot_entry[0] <= slot_entry[1];
-      slot_set[0] <= slot_set[1];
-      slot_way[0] <= slot_way[1];
-    end else if (drain_read) begin
-      slot_entry[new_slot] <= candidate_entry;
-      slot_set[new_slot] <= candidate_set;
-      slot_way[new_slot] <= candidate_way;
-    end
-  end
+  // SLOT REGISTERS
+  // Slot 0 loads on a read into it or from slot 1 on a write, and slot 1 only on a read into it.
+  // The hold registers load the same way, on a capture in place of the read.
+  logic [1:0] address_load;
+  logic [1:0] hold_load;
+  logic       hold_shift;
 
-  always_ff @(posedge clk) begin
-    if (drain_write) begin
-      hold_data[0] <= capture[1] ? corrected_data : hold_data[1];
-      hold_check[0] <= capture[1] ? read_check_word : hold_check[1];
-      hold_fatal[0] <= capture[1] ? corrected_fatal : hold_fatal[1];
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (capture[s]) begin
-          hold_data[s] <= corrected_data;
-          hold_check[s] <= read_check_word;
-          hold_fatal[s] <= corrected_fatal;
-        end
+  assign address_load[0] = drain_write | (drain_read & ~new_slot);
+  assign address_load[1] = drain_read & new_slot;
+  assign hold_load[0] = drain_write | capture[0];
+  assign hold_load[1] = capture[1] & ~drain_write;
+  assign hold_shift = drain_write & ~capture[1];
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic               address_clk;
+    logic               hold_clk;
+    logic [ENTRIES-1:0] entry_q;
+    logic [7:0]         set_q;
+    logic [1:0]         way_q;
+    logic [63:0]        data_q;
+    logic [31:0]        check_q;
+    logic               fatal_q;
+
+    l1d_clock_gate u_address_gate (
+      .clk       (clk),
+      .enable    (address_load[s]),
+      .scan_en   (scan_en),
+      .gated_clk (address_clk)
+    );
+
+    l1d_clock_gate u_hold_gate (
+      .clk       (clk),
+      .enable    (hold_load[s]),
+      .scan_en   (scan_en),
+      .gated_clk (hold_clk)
+    );
+
+    if (s == 0) begin : g_oldest
+      always_ff @(posedge address_clk) begin
+        entry_q <= drain_write ? slot_entry[1] : candidate_entry;
+        set_q <= drain_write ? slot_set[1] : candidate_set;
+        way_q <= drain_write ? slot_way[1] : candidate_way;
+      end
+
+      always_ff @(posedge hold_clk) begin
+        data_q <= hold_shift ? hold_data[1] : corrected_data;
+        check_q <= hold_shift ? hold_check[1] : read_check_word;
+        fatal_q <= hold_shift ? hold_fatal[1] : corrected_fatal;
+      end
+    end else begin : g_newest
+      always_ff @(posedge address_clk) begin
+        entry_q <= candidate_entry;
+        set_q <= candidate_set;
+        way_q <= candidate_way;
+      end
+
+      always_ff @(posedge hold_clk) begin
+        data_q <= corrected_data;
+        check_q <= read_check_word;
+        fatal_q <= corrected_fatal;
       end
     end
+
+    assign slot_entry[s] = entry_q;
+    assign slot_set[s] = set_q;
+    assign slot_way[s] = way_q;
+    assign hold_data[s] = data_q;
+    assign hold_check[s] = check_q;
+    assign hold_fatal[s] = fatal_q;
   end
 
   // MERGE AND ENCODE

@@ -4,6 +4,7 @@ module l1d_bank_merge_buffer #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // STORE IN THE REQUEST REGISTER
   input  logic                store_valid,
@@ -96,6 +97,7 @@ module l1d_bank_merge_buffer #(
 
   // ENTRY MATCHES
   logic [ENTRIES-1:0] written;
+  logic [ENTRIES-1:0] store_match;   // also an entry that a drain writes in this cycle
   logic [ENTRIES-1:0] store_hit;
   logic [ENTRIES-1:0] fill_discard;
   logic [ENTRIES-1:0] scrub_match;
@@ -105,7 +107,8 @@ module l1d_bank_merge_buffer #(
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       written[i] = drain_write & write_entry[i];
-      store_hit[i] = valid[i] & ~superseded[i] & (entry_set[i] == store_set) & (entry_way[i] == store_way) & ~written[i];
+      store_match[i] = valid[i] & ~superseded[i] & (entry_set[i] == store_set) & (entry_way[i] == store_way);
+      store_hit[i] = store_match[i] & ~written[i];
       fill_discard[i] = fill_valid & valid[i] & (entry_set[i] == fill_set) & (entry_way[i] == fill_way) & ~draining[i];
       scrub_match[i] = valid[i] & (entry_set[i] == scrub_set) & (entry_way[i] == scrub_way);
       wait_match[i] = evict_wait & valid[i] & (entry_set[i] == evict_wait_set) & (entry_way[i] == evict_wait_way);
@@ -125,7 +128,6 @@ module l1d_bank_merge_buffer #(
 
   // ALLOCATION
   logic               store_drop;
-  logic               store_merge;
   logic               store_allocate;
   logic               scrub_blocked;
   logic               scrub_allocate;
@@ -135,7 +137,6 @@ module l1d_bank_merge_buffer #(
 
   // A store accepted with or before a fill of its line is discarded with the line
   assign store_drop = fill_valid & (fill_set == store_set) & (fill_way == store_way);
-  assign store_merge = store_valid & ~store_drop & (|store_hit);
   assign store_allocate = store_valid & ~store_drop & ~(|store_hit);
 
   assign scrub_blocked = (|scrub_match) | (count >= COUNT_WIDTH'(HIGH_WATER)) | store_valid
@@ -143,8 +144,8 @@ module l1d_bank_merge_buffer #(
   assign scrub_allocate = scrub_valid & ~scrub_blocked;
   assign allocate = store_allocate | scrub_allocate;
 
-  // The free entry is loaded for any scrub request, because only its valid bit needs the late decision
-  assign load_free = store_allocate | scrub_valid;
+  // The free entry is loaded for any store or scrub, because only its valid bit needs the late decision
+  assign load_free = store_valid | scrub_valid;
 
   always_comb begin
     free_entry = '0;
@@ -311,28 +312,59 @@ module l1d_bank_merge_buffer #(
   end
 
   // ENTRY CONTENTS
-  always_ff @(posedge clk) begin
+  // A store also merges into an entry that a drain writes in the same cycle, which the write frees.
+  logic [ENTRIES-1:0] entry_load;
+  logic [ENTRIES-1:0] age_load;
+
+  always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (load_free && free_entry[i]) begin
-        entry_set[i] <= store_allocate ? store_set : scrub_set;
-        entry_way[i] <= store_allocate ? store_way : scrub_way;
-        entry_data[i] <= store_data;
-        entry_mask[i] <= store_allocate ? store_mask : 8'h00;
-        entry_age[i] <= '0;
-      end else begin
-        if (store_merge && store_hit[i]) begin
-          for (int b = 0; b < 8; b++) begin
-            if (store_mask[b]) begin
-              entry_data[i][8*b +: 8] <= store_data[8*b +: 8];
-            end
-          end
-          entry_mask[i] <= entry_mask[i] | store_mask;
-        end
-        if (valid[i] && !entry_age[i][6]) begin
-          entry_age[i] <= entry_age[i] + 7'd1;
-        end
-      end
+      entry_load[i] = (load_free & free_entry[i]) | (store_valid & ~store_drop & store_match[i]);
+      age_load[i] = (load_free & free_entry[i]) | (valid[i] & ~entry_age[i][6]);
     end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic        entry_clk;
+    logic        age_clk;
+    logic [7:0]  set_q;
+    logic [1:0]  way_q;
+    logic [63:0] data_q;
+    logic [7:0]  mask_q;
+    logic [6:0]  age_q;
+
+    l1d_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_load[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    l1d_clock_gate u_age_gate (
+      .clk       (clk),
+      .enable    (age_load[i]),
+      .scan_en   (scan_en),
+      .gated_clk (age_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      set_q <= store_valid ? store_set : scrub_set;
+      way_q <= store_valid ? store_way : scrub_way;
+      for (int b = 0; b < 8; b++) begin
+        data_q[8*b +: 8] <= (store_match[i] && !store_mask[b]) ? data_q[8*b +: 8] : store_data[8*b +: 8];
+      end
+      mask_q <= (store_valid ? store_mask : 8'h00) | (store_match[i] ? mask_q : 8'h00);
+    end
+
+    // The age stops at 64
+    always_ff @(posedge age_clk) begin
+      age_q <= valid[i] ? age_q + 7'd1 : '0;
+    end
+
+    assign entry_set[i] = set_q;
+    assign entry_way[i] = way_q;
+    assign entry_data[i] = data_q;
+    assign entry_mask[i] = mask_q;
+    assign entry_age[i] = age_q;
   end
 
   // AGE ORDER
