@@ -64,7 +64,10 @@ build/eqcheck/$(1)/pass: build/synth/$(1)/$(1).v
 	tail -n 5 $$(BUILD_REAL)/eqcheck/$(1)/run.log
 	touch $$@
 endef
-$(eval $(call eqcheck_rules,l1d_bank,clk,,))
+# The RTL models each clock gate as a latch and an AND, which eqcheck's control rule cannot pair with
+# the library's gate cell, so the bank's job turns the rule off too. The gated registers are still
+# compared, and glitches at the gates are left to the clock-gating check of timing.
+$(eval $(call eqcheck_rules,l1d_bank,clk,,"control_rule: off"))
 # Two clocks need control_rule off, which leaves glitches and crossings to the timing and crossing checks.
 $(eval $(call eqcheck_rules,careen_l1d,clk axi_clk,l1d_bank,"control_rule: off"))
 
@@ -146,6 +149,7 @@ build/eqcheck/l1d_bank_placed/pass: build/pnr/bank/8_abstract.stamp
 	  "coarse_cells: true" \
 	  "clock:" "  - 'clk'" \
 	  "constants: {scan_en: 0}" \
+	  "control_rule: off" \
 	  "threads: $(EQCHECK_THREADS)" \
 	  "budget_wall_s: $(EQCHECK_WALL_S)" \
 	  "report_json: report.json" \
