@@ -10,6 +10,7 @@ synth-16                      l1d_bank   synthesis        -14       \-        \-
 synth-21                      l1d_bank   synthesis        -19       -80       \-              \-        \-     2,787.1      first_synthesis
 synth-22                      l1d_bank   synthesis        0         0         \-              \-        \-     2,901.3      first_synthesis
 synth-22                      careen_l1d synthesis        -64       -2,397    \-              \-        \-     1,653.4      first_synthesis
+synth-23                      l1d_bank   synthesis        -14.7     -14.7     \-              \-        \-     2,782.5      rtl_freeze
 place-1                       l1d_bank   detailed place   +136.9    0         -8.9 (SS)       \-        \-     3,223.6      first_placement
 place-1                       careen_l1d detailed place   +105.9    0         \-              \-        \-     1,924.2      first_placement
 route-1                       l1d_bank   detailed route   +55.8     0         +20.0 (FF)      5         4      \-           bank_first_route
