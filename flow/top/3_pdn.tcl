@@ -13,7 +13,7 @@ set dbu [dbu_per_micron]
 set rail_pin [[[ord::get_db] findMaster $tap_master] findMTerm VDD]
 set rail_width [expr {double([[$rail_pin getBBox] getDY]) / $dbu}]
 
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 4.0}]
 # The south strip is shorter than one M6 pitch, so the VDD and VSS pair is
@@ -33,7 +33,12 @@ set m9_offset [expr {$m9_strap_pitch / 4.0}]
 set m7_offset [expr {$m9_offset + ($m9_strap_width - $m7_strap_width) / 2.0}]
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m9_strap_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4.0}]
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_offset
+# The M9 straps run to the die boundary. The core grid spans the core widened
+# by half a rail width, to cover the outermost rails, and the rows end on the
+# die's north and south edges, so M9 straps left untrimmed as pins ended 9 nm
+# past both.
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_offset \
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M5} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
@@ -47,7 +52,29 @@ define_pdn_grid -name bank -voltage_domains CORE -macro -cells $bank_master -hal
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
-puts "supply pins off $supply_pin_layer removed: [keep_supply_pins_on $supply_pin_layer]"
+
+# SUPPLY PINS
+# Each M9 strap is one pin shape of its net. The generator's own pins, which
+# are the rail ends on the die edge and a short piece at each end of a strap,
+# are replaced.
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq $supply_pin_layer} {
+        odb::dbBox_create $bpin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+      }
+    }
+  }
+  $bpin setPlacementStatus FIRM
+  puts "$net_name pin shapes on $supply_pin_layer: [llength [$bpin getBoxes]]"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
