@@ -104,6 +104,10 @@ check-faults: build/pnr/bank/14_final.stamp
 	  python3 scripts/check_abstract.py --lef tests/cases/abstract_inner_pin.lef --def tests/cases/abstract_inner_pin.def \
 	  --netlist tests/cases/abstract_inner_pin.v --top careen_l1d --obstruction-layers M1 M2 M3 M4 M5 M6 M7 --supply-layer M9 \
 	  --out build/checks/faults/abstract.txt
+	$(expect_failure) "reaches past the die outline" -- \
+	  python3 scripts/check_abstract.py --lef tests/cases/abstract_outside_outline.lef --def tests/cases/abstract_outside_outline.def \
+	  --netlist tests/cases/abstract_outside_outline.v --top careen_l1d --obstruction-layers M1 M2 M3 M4 M5 M6 M7 --supply-layer M9 \
+	  --out build/checks/faults/abstract_outline.txt
 	$(expect_failure) "is not proven equal" -- \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-handoff HANDOFF_EQUIV_NAME=faults_handoff_flat \
 	  HANDOFF_EQUIV_HIER=tests/cases/handoff_flat_hier.v HANDOFF_EQUIV_FLAT=tests/cases/handoff_flat_swapped_scan.v

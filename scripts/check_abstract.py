@@ -106,6 +106,12 @@ def read_lef(path, top):
     raise CheckError(f"{path}: no complete MACRO {top}")
 
 
+def past_outline(box, width, height):
+    x1, y1, x2, y2 = box
+    return (x1 < -EDGE_TOLERANCE or y1 < -EDGE_TOLERANCE
+            or x2 > width + EDGE_TOLERANCE or y2 > height + EDGE_TOLERANCE)
+
+
 def touches_edge(box, width, height):
     x1, y1, x2, y2 = box
     return (x1 <= EDGE_TOLERANCE or y1 <= EDGE_TOLERANCE
@@ -151,6 +157,15 @@ def main():
         for layer, box in pin["shapes"]:
             if not touches_edge(box, width, height):
                 faults.append(f"pin {name} shape on {layer} at {box} does not touch the die edge")
+
+    for name, pin in sorted(pins.items()):
+        for layer, box in pin["shapes"]:
+            if past_outline(box, width, height):
+                faults.append(f"pin {name} shape on {layer} at {box} reaches past the die outline")
+    for layer, boxes in sorted(macro["obstructions"].items()):
+        for box in boxes:
+            if past_outline(box, width, height):
+                faults.append(f"obstruction on {layer} at {box} reaches past the die outline")
 
     for layer in args.obstruction_layers:
         if not macro["obstructions"].get(layer):
