@@ -41,7 +41,7 @@ the same three
 =================================== ==========================================================================================
 
 - The SRAM macros have no GDS in the kit. They are empty cells in both GDS files, and must be taken as black boxes by their LEF.
-- The top's abstract blocks M8 too, since it carries the supply mesh. Its M9 straps reach 9 nm past the north and south die edges, as they do in the layout.
+- The top's abstract blocks M8 too, since it carries the supply mesh. Its M9 straps run from the south die edge to the north one and end on them. The hand-off checks that every pin and obstruction of the abstract lies within the outline. In the GDS, the outermost VSS rails and their vias up to M5 reach 9 to 23 nm past the north and south edges (*Careen-L1D floorplan*, section Power grid).
 - The timing models are written one corner to a session from constraints without ``set_driving_cell``, so the fast model keeps the fast clock-to-output and the inputs see an ideal edge. The top's models time the layout's own extraction, while the SPEF files are those of the sign-off run, which reads about 8% less wire capacitance.
 - The flat netlist is proven equal to the hierarchical one by the equivalence checker (``make equiv-handoff``), with the scan ports on both sides and ``scan_en`` free, so the chains are compared too. Both are written from the sign-off run's netlists.
 - The SPEF of both levels come from the sign-off run's extraction, which serves SS and FF alike, so the two corners' files are the same. Flat timing reads the bank's file once under each instance path (``read_spef -path``).
