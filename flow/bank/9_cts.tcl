@@ -14,15 +14,14 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement
 
 # CLOCK TREE
-# Options that only the installed tree builder takes, such as its skew
-# bound, come from the tool layer in PNR_CTS_ARGS.
-set macro_clock_pins [cut_macro_clock_pins $macro_clock_pin]
-puts "macro clock pins cut: [llength $macro_clock_pins]"
+# Each macro's clock comes from its own clock gate, which is a sink of the
+# register tree like any other cell, so the macros no longer hang on it
+# by hand. The builder balances the branches behind the gates against the
+# rest. Options that only the installed tree builder takes, such as its
+# skew bound, come from the tool layer in PNR_CTS_ARGS.
+require_gated_macro_clocks $macro_clock_pin
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable {*}[setting_from_env PNR_CTS_ARGS {}]
-foreach line [hang_macro_clock_pins $macro_clock_pins] {
-  puts "macro clock: $line"
-}
 global_connect
 
 # PORT BUDGETS

@@ -502,37 +502,6 @@ proc require_constrained {} {
 # The tree builder puts macros on a tree of their own, which clocks them far
 # from the registers. Their clock pins are cut off before the tree is built
 # and each is then joined to the register leaf net whose driver is nearest.
-proc cut_macro_clock_pins {pin_name} {
-  set cut {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    lappend cut $iterm
-    $iterm disconnect
-  }
-  return $cut
-}
-
-proc register_leaf_nets {} {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master findMTerm CLK] eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL"} {
-      dict set leaves [$net getName] $net
-    }
-  }
-  return [dict values $leaves]
-}
-
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -540,40 +509,6 @@ proc net_driver {net} {
     }
   }
   return ""
-}
-
-proc hang_macro_clock_pins {iterms} {
-  set drivers {}
-  foreach net [register_leaf_nets] {
-    set driver [net_driver $net]
-    if {$driver ne ""} {
-      lappend drivers [concat [list $net] [inst_center_um [$driver getInst]]]
-    }
-  }
-  if {[llength $drivers] == 0} {
-    error "no register leaf net to hang macro clock pins on"
-  }
-  set dbu [dbu_per_micron]
-  set report {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set x [expr {double($x) / $dbu}]
-    set y [expr {double($y) / $dbu}]
-    set best ""
-    set best_distance 1e9
-    foreach driver $drivers {
-      lassign $driver net driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    $iterm connect $best
-    lappend report [format "%s/%s on %s, driver %.1f um away" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance]
-  }
-  return $report
 }
 
 # ECO TRACKING
@@ -658,4 +593,31 @@ proc clip_lef_obstructions {lef_file width height} {
   puts -nonewline $out [join $out_lines "\n"]
   close $out
   puts "clip_lef_obstructions: $clipped rectangles clipped to $width x $height um"
+}
+
+# GATED CLOCKS
+# Clock gate cells by their gated clock output.
+proc is_clock_gate {master} {
+  return [expr {[$master findMTerm GCLK] ne "NULL"}]
+}
+
+# Every macro's clock pin must be driven by a clock gate alone.
+proc require_gated_macro_clocks {pin_name} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "macro [$inst getName] has no clock"
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "" || ![is_clock_gate [[$driver getInst] getMaster]]} {
+      error "macro [$inst getName] is clocked without its clock gate"
+    }
+    incr count
+  }
+  puts "macros clocked through their own gates: $count"
+  return $count
 }
