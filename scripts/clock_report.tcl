@@ -179,6 +179,90 @@ foreach corner $corners {
 puts $report "earliest is the earliest early arrival, mean, latest and skew are of the late arrivals"
 puts $report ""
 
+# GATED GROUPS
+# A register belongs to the clock gate that its clock passes, through the
+# buffers of the tree. Gates of the eight banks are taken together by their
+# name within the bank, with indexes folded, as one kind.
+proc driver_cell {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return ""
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [get_cells -of_objects $drivers]
+}
+
+proc clock_gate_of {pin} {
+  set cell [driver_cell $pin]
+  while {$cell ne ""} {
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return $cell
+    }
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      return ""
+    }
+    set cell [driver_cell [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return ""
+}
+
+set gate_kinds {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set gate [clock_gate_of $pin]
+  set register [get_full_name [get_cells -of_objects $pin]]
+  set level [expr {[lindex [split $register /] 0] in $banks ? "bank" : "top"}]
+  if {$gate eq ""} {
+    dict lappend gate_kinds [list $level "ungated"] $pin
+    continue
+  }
+  set name [get_full_name $gate]
+  if {$level eq "bank"} {
+    set name [join [lrange [split $name /] 1 end] /]
+  }
+  regsub -all {\\?\[[0-9]+\\?\]} $name {[*]} kind
+  dict lappend gate_kinds [list $level $kind] $pin
+  dict set gate_cells [list $level $kind] $name 1
+  lappend gate_clock_pins([list $level $kind]) [get_pins [get_full_name $gate]/CLK]
+}
+if {![info exists gate_cells]} {
+  puts "clock_report: no clock gate found"
+  exit 1
+}
+
+puts $report "GATED GROUPS"
+puts $report [format "%-5s %-52s %-6s %5s %6s %10s %10s %10s %10s" level gate corner gates pins gate_clk earliest mean latest]
+foreach corner $corners {
+  foreach key [lsort [dict keys $gate_kinds]] {
+    lassign $key level kind
+    set pins [dict get $gate_kinds $key]
+    set lates {}
+    set earliest ""
+    foreach pin $pins {
+      lassign [arrivals $corner $pin] early late
+      lappend lates $late
+      if {$earliest eq "" || $early < $earliest} {
+        set earliest $early
+      }
+    }
+    set gate_column "-"
+    set gate_count "-"
+    if {$kind ne "ungated"} {
+      set gate_lates [lmap gate_pin $gate_clock_pins($key) {lindex [arrivals $corner $gate_pin] 1}]
+      set gate_column [format %.1f [expr {[tcl::mathop::+ {*}$gate_lates] / [llength $gate_lates]}]]
+      set gate_count [dict size [dict get $gate_cells $key]]
+    }
+    puts $report [format "%-5s %-52s %-6s %5s %6d %10s %10.1f %10.1f %10.1f" $level $kind $corner $gate_count \
+      [llength $pins] $gate_column $earliest [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}] \
+      [tcl::mathfunc::max {*}$lates]]
+  }
+}
+puts $report "gate_clk is the mean late arrival at the gates' clock pins, earliest the earliest early arrival of their registers and macros, mean and latest of the late arrivals"
+puts $report ""
+
 # HOLD ACROSS THE BOUNDARY
 proc worst_hold {corner from to} {
   set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack -from $from -to $to]
