@@ -621,3 +621,19 @@ proc require_gated_macro_clocks {pin_name} {
   puts "macros clocked through their own gates: $count"
   return $count
 }
+
+# Gated clock nets of every clock gate.
+proc gated_clock_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate [$inst getMaster]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      error "clock gate [$inst getName] drives nothing"
+    }
+    lappend nets [$net getName]
+  }
+  return $nets
+}

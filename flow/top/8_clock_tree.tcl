@@ -238,9 +238,12 @@ set_dont_touch [get_cells $node_cells]
 set_dont_touch [get_nets [concat $htree_nets $clock_port]]
 
 # TAP TREES
-# Trees are built on the tap nets and axi_clk alone, so the H-tree stays as
-# it is.
-clock_tree_synthesis -clk_nets [concat $tap_nets axi_clk] -buf_list $cts_buffers
+# Trees are built on the tap nets, axi_clk and the nets behind the clock
+# gates alone, so the H-tree stays as it is. A gated net gets a tree only
+# if it is listed.
+set gated_nets [gated_clock_nets]
+puts "nets behind clock gates: [llength $gated_nets]"
+clock_tree_synthesis -clk_nets [concat $tap_nets axi_clk $gated_nets] -buf_list $cts_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -71,7 +71,8 @@ proc net_sink_pins {net_name} {
   return $pins
 }
 
-# Register clock pins under a net, through the buffers of its tree.
+# Register clock pins under a net, through the buffers of its tree and the
+# clock gates.
 proc tree_register_pins {net_name} {
   set found {}
   set nets [list [[ord::get_db_block] findNet $net_name]]
@@ -83,6 +84,10 @@ proc tree_register_pins {net_name} {
         continue
       }
       set master [[$iterm getInst] getMaster]
+      if {[is_clock_gate $master]} {
+        lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
+        continue
+      }
       if {[$master findMTerm CLK] ne "NULL" || [$master isBlock]} {
         lappend found [get_pins [$iterm getName]]
         continue
