@@ -120,7 +120,7 @@ evict_error          out   8      doubleword b was uncorrectable
 
 A fill writes the line, its check bytes and its micro-tag into the set and way in every bank, and sets the line's valid bit. ``fill_ready`` is low in the cycle after a fill is accepted, so fills come at most every second cycle, and is low while an eviction waits or a fill is held, and during ``rst_n``.
 
-An eviction reads the line in every bank in one cycle, clears its valid bit, and returns the corrected 512 bits with ``evict_data_valid`` exactly 4 cycles after that read. ``evict_error[b]`` is set when doubleword b was uncorrectable, and its data is then the raw word. Before the read, the eviction waits until every store to its set and way that was accepted before or with it has been drained, and while it waits those drains go ahead of loads, and ``evict_ready``, ``fill_ready`` and ``lsu_st_ready`` are low. With no stores pending and no fill in progress, ``evict_data_valid`` comes 9 cycles after the eviction is accepted. An eviction of a line that is not valid returns whatever the arrays hold and leaves the valid bit clear.
+An eviction reads the line in every bank in one cycle, clears its valid bit, and returns the corrected 512 bits with ``evict_data_valid`` exactly 4 cycles after that read. ``evict_error[b]`` is set when doubleword b was uncorrectable, and its data is then the raw word. ``evict_error`` is low in every other cycle, and ``evict_data`` holds the last returned line until the next one. Before the read, the eviction waits until every store to its set and way that was accepted before or with it has been drained, and while it waits those drains go ahead of loads, and ``evict_ready``, ``fill_ready`` and ``lsu_st_ready`` are low. With no stores pending and no fill in progress, ``evict_data_valid`` comes 9 cycles after the eviction is accepted. An eviction of a line that is not valid returns whatever the arrays hold and leaves the valid bit clear.
 
 Ordering
 --------

@@ -212,7 +212,7 @@ The modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en`` at 1, 
 Clock gating
 ------------
 
-Every clock gate is an instance of ``l1d_clock_gate``, which synthesis builds as one integrated clock gate cell (ICGx2_ASAP7_75t_R) and simulation runs as that cell's latch and AND: the enable is taken while the clock is low and opens the next rising edge alone. Its test enable is ``scan_en``, so shift mode clocks every flop and the scan chains are those of release 1.0. The enable of a gate is a register, or logic of the cycle's request registers and registered state, never the decode of a summed index. A gate whose flops have a synchronous reset takes that reset into its enable.
+Every clock gate is an instance of ``l1d_clock_gate``, which synthesis builds as one integrated clock gate cell (ICGx2_ASAP7_75t_R) and simulation runs as that cell's latch and AND: the enable is taken while the clock is low and opens the next rising edge alone. Its test enable is ``scan_en``, so shift mode clocks every flop and the scan chains are those of release 1.0. The enable of a gate is a register, logic of the cycle's request registers and registered state, or the valid and address of a request at the block's ports, never the decode of a summed index. Enables are kept shallow, because a gate's clock pin is reached earlier than its flops and its clock-gating check has that much less of the cycle. A gate whose flops have a synchronous reset takes that reset into its enable.
 
 Macros
 ~~~~~~
@@ -247,10 +247,12 @@ drain hold registers              bank    a drain reads, captures its corrected 
 eviction data register            bank    an eviction's corrected word is ready (G+2)
 fill line register, a bank        top     ``fill_valid`` while ``fill_ready`` is high
 eviction data register, a bank    top     the banks' eviction data is valid this cycle
-AXI4-Lite register file           top     the register's write or read, or ``axi_rst_n`` low
+WAY_DISABLE                       top     a write to WAY_DISABLE, or ``axi_rst_n`` low
+INJECT bank, bits and double      top     a write to INJECT that is taken, or ``axi_rst_n`` low
+AXI4-Lite read data               top     a read is accepted, or ``axi_rst_n`` low
 ================================= ======= ============================================================
 
-Hit, way, ECC flags, conflict, error events and every stage-valid bit are captured in every cycle and cleared in idle cycles, so no response or error event repeats from a held register. The top's valid-bit array stays ungated, because gating groups of sets would gather its flops away from the north tap columns that they hang from.
+Hit, way, ECC flags, conflict, error events and every stage-valid bit are captured in every cycle and cleared in idle cycles, so no response or error event repeats from a held register. At the top this includes ``evict_error``. The AXI4-Lite handshake bits, the clear command and the INJECT arm level stay ungated as well, because each of them also falls on a ready or an acknowledge. The top's valid-bit array stays ungated, because gating groups of sets would gather its flops away from the north tap columns that they hang from.
 
 Resets with gated state
 ~~~~~~~~~~~~~~~~~~~~~~~

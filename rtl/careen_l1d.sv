@@ -354,6 +354,7 @@ module careen_l1d (
     l1d_top_line u_line (
       .clk              (clk),
       .rst_n            (rst_n),
+      .scan_en          (scan_en),
       .fill_capture     (fill_capture),
       .fill_data        (fill_data[64*b +: 64]),
       .bank_fill_data   (bank_fill_data[b]),
@@ -434,6 +435,7 @@ module careen_l1d (
   l1d_top_config u_config (
     .axi_clk         (axi_clk),
     .axi_rst_n       (axi_rst_n),
+    .scan_en         (scan_en),
     .cfg_awvalid     (cfg_awvalid),
     .cfg_awready     (cfg_awready),
     .cfg_awaddr      (cfg_awaddr),

@@ -2,6 +2,7 @@
 module l1d_top_config (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        scan_en,
 
   // AXI4-LITE
   input  logic        cfg_awvalid,
@@ -77,10 +78,23 @@ module l1d_top_config (
   end
 
   // WAY DISABLE
-  always_ff @(posedge axi_clk) begin
+  // Each gate of the register file also opens while axi_rst_n is low, so that a reset of this domain alone clears its registers.
+  logic way_disable_write;
+  logic way_disable_gated_clk;
+
+  assign way_disable_write = write & (cfg_awaddr[11:2] == ADDRESS_WAY_DISABLE);
+
+  l1d_clock_gate u_way_disable_gate (
+    .clk       (axi_clk),
+    .enable    (way_disable_write | ~axi_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (way_disable_gated_clk)
+  );
+
+  always_ff @(posedge way_disable_gated_clk) begin
     if (!axi_rst_n) begin
       way_disable <= 4'b0;
-    end else if (write && cfg_awaddr[11:2] == ADDRESS_WAY_DISABLE) begin
+    end else begin
       way_disable <= cfg_wdata[3:0];
     end
   end
@@ -112,21 +126,37 @@ module l1d_top_config (
   assign inject_armed = inject_req | inject_ack;
   assign inject_write = write & (cfg_awaddr[11:2] == ADDRESS_INJECT) & ~inject_armed;
 
+  // The request level also falls on the acknowledge, and stays on the ungated clock.
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       inject_req <= 1'b0;
+    end else if (inject_write) begin
+      inject_req <= cfg_wdata[0];
+    end else if (inject_ack) begin
+      inject_req <= 1'b0;
+    end
+  end
+
+  logic inject_gated_clk;
+
+  l1d_clock_gate u_inject_gate (
+    .clk       (axi_clk),
+    .enable    (inject_write | ~axi_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (inject_gated_clk)
+  );
+
+  always_ff @(posedge inject_gated_clk) begin
+    if (!axi_rst_n) begin
       inject_bank <= 3'b0;
       inject_bit_a <= 7'b0;
       inject_bit_b <= 7'b0;
       inject_double <= 1'b0;
-    end else if (inject_write) begin
-      inject_req <= cfg_wdata[0];
+    end else begin
       inject_bank <= cfg_wdata[3:1];
       inject_bit_a <= cfg_wdata[10:4];
       inject_bit_b <= cfg_wdata[17:11];
       inject_double <= cfg_wdata[18];
-    end else if (inject_ack) begin
-      inject_req <= 1'b0;
     end
   end
 
@@ -161,10 +191,19 @@ module l1d_top_config (
     end
   end
 
-  always_ff @(posedge axi_clk) begin
+  logic read_gated_clk;
+
+  l1d_clock_gate u_read_gate (
+    .clk       (axi_clk),
+    .enable    (read | ~axi_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (read_gated_clk)
+  );
+
+  always_ff @(posedge read_gated_clk) begin
     if (!axi_rst_n) begin
       cfg_rdata <= 32'b0;
-    end else if (read) begin
+    end else begin
       cfg_rdata <= read_data;
     end
   end

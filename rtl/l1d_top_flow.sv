@@ -17,7 +17,7 @@ module l1d_top_flow (
   output logic       lsu_st_ready,
   output logic       fill_ready,
   output logic       evict_ready,
-  output logic       fill_capture,    // fill port register is free to load
+  output logic       fill_capture,    // a fill is accepted this cycle
 
   // BANK STATUS
   input  logic [7:0] mb_high,
@@ -79,7 +79,7 @@ module l1d_top_flow (
 
   assign fill_accept = fill_valid & fill_ready;
   assign evict_accept = evict_valid & evict_ready;
-  assign fill_capture = fill_ready_q;
+  assign fill_capture = fill_accept;
 
   // EVICTION GO
   // Take evict_clear from the third cycle of evict_req, when it also covers a store that reached the bank's request register with the eviction.

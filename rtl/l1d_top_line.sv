@@ -2,9 +2,10 @@
 module l1d_top_line (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // FILL
-  input  logic        fill_capture,
+  input  logic        fill_capture,     // a fill is accepted this cycle
   input  logic [63:0] fill_data,
   output logic [63:0] bank_fill_data,
 
@@ -16,17 +17,35 @@ module l1d_top_line (
   output logic        evict_error
 );
 
-  always_ff @(posedge clk) begin
-    if (fill_capture) begin
-      bank_fill_data <= fill_data;
-    end
+  // FILL DATA
+  logic fill_gated_clk;
+
+  l1d_clock_gate u_fill_gate (
+    .clk       (clk),
+    .enable    (fill_capture),
+    .scan_en   (scan_en),
+    .gated_clk (fill_gated_clk)
+  );
+
+  always_ff @(posedge fill_gated_clk) begin
+    bank_fill_data <= fill_data;
   end
 
-  // The data register loads every cycle, because evict_data counts only with evict_data_valid.
-  always_ff @(posedge clk) begin
+  // EVICTION DATA
+  logic evict_gated_clk;
+
+  l1d_clock_gate u_evict_gate (
+    .clk       (clk),
+    .enable    (evict_return),
+    .scan_en   (scan_en),
+    .gated_clk (evict_gated_clk)
+  );
+
+  always_ff @(posedge evict_gated_clk) begin
     evict_data <= bank_evict_data;
   end
 
+  // EVICTION ERROR
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       evict_error <= 1'b0;
