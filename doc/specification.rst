@@ -212,7 +212,7 @@ The modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en`` at 1, 
 Clock gating
 ------------
 
-Every clock gate is an instance of ``l1d_clock_gate``, which synthesis builds as one integrated clock gate cell (ICGx2_ASAP7_75t_R) and simulation runs as that cell's latch and AND: the enable is taken while the clock is low and opens the next rising edge alone. Its test enable is ``scan_en``, so shift mode clocks every flop and the scan chains are those of release 1.0. The enable of a gate is a register, or logic of the cycle's request registers and registered state, never the decode of a summed index. A gate whose flops have a synchronous reset takes that reset into its enable.
+Every clock gate is an instance of ``l1d_clock_gate``, which synthesis builds as one integrated clock gate cell (ICGx2_ASAP7_75t_R) and simulation runs as that cell's latch and AND: the enable is taken while the clock is low and opens the next rising edge alone. Its test enable is ``scan_en``, so shift mode clocks every flop and the scan chains are those of release 1.0. The enable of a gate is a register, logic of the cycle's request registers and registered state, or the valid and address of a request at the block's ports, never the decode of a summed index. Enables are kept shallow, because a gate's clock pin is reached earlier than its flops and its clock-gating check has that much less of the cycle. A gate whose flops have a synchronous reset takes that reset into its enable.
 
 Macros
 ~~~~~~
@@ -248,12 +248,14 @@ drain hold register, a slot       bank    the slot captures its corrected word, 
 eviction data register            bank    an eviction's corrected word is ready (G+2)
 fill line register, a bank        top     ``fill_valid`` while ``fill_ready`` is high
 eviction data register, a bank    top     the banks' eviction data is valid this cycle
-AXI4-Lite register file           top     the register's write or read, or ``axi_rst_n`` low
+WAY_DISABLE                       top     a write to WAY_DISABLE, or ``axi_rst_n`` low
+INJECT bank, bits and double      top     a write to INJECT that is taken, or ``axi_rst_n`` low
+AXI4-Lite read data               top     a read is accepted, or ``axi_rst_n`` low
 ================================= ======= ============================================================
 
 An entry's contents are its set, way, data and mask, under one gate, and its age has a gate of its own. The free entry is loaded for every store or scrub, since only its valid bit waits for the late decision, and a store also merges into an entry that a drain writes in the same cycle, which the write frees. Nothing reads an entry that is not valid, so neither shows. No gated register of the bank has a reset, so no bank gate takes ``rst_n``. A bank has 64 gates: six on the macros and 58 on 2,856 of its 3,799 flops.
 
-Hit, way, ECC flags (``evict_error`` among them), conflict, error events and every stage-valid bit are captured in every cycle and cleared in idle cycles, so no response or error event repeats from a held register. The top's valid-bit array stays ungated, because gating groups of sets would gather its flops away from the north tap columns that they hang from.
+Hit, way, ECC flags, conflict, error events and every stage-valid bit are captured in every cycle and cleared in idle cycles, so no response or error event repeats from a held register. ``evict_error`` is among them at both levels. The AXI4-Lite handshake bits, the clear command and the INJECT arm level stay ungated as well, because each of them also falls on a ready or an acknowledge. The top's valid-bit array stays ungated, because gating groups of sets would gather its flops away from the north tap columns that they hang from.
 
 Resets with gated state
 ~~~~~~~~~~~~~~~~~~~~~~~
