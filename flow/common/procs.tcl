@@ -637,3 +637,20 @@ proc gated_clock_nets {} {
   }
   return $nets
 }
+
+# Middle of the sinks of a net, in microns.
+proc sink_center_um {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [inst_center_um [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "net [$net getName] has no sinks"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}

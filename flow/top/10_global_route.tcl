@@ -25,11 +25,11 @@ global_route -start_incremental
 # Each group of the top's registers is matched again on the routes.
 set tap_roots {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^clk_tap_(north|south)[0-9]+$} [$net getName]]} {
+  if {[regexp {^(clk_(tap|gates)_(north|south)[0-9]+|axi_clk_(registers|gates))$} [$net getName]]} {
     lappend tap_roots [$net getName]
   }
 }
-match_taps [concat [lsort $tap_roots] axi_clk] {estimate_parasitics -global_routing} 0
+match_taps [lsort $tap_roots] {estimate_parasitics -global_routing} 0
 
 # Routed nets came out up to 10% slower than their global-route estimate, and
 # long strip nets broke the 320 ps slew limit at SS, so slew keeps a margin.

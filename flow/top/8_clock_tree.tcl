@@ -191,6 +191,21 @@ foreach leaf $leaves {
   incr index
 }
 
+# GATE PLACES
+# Each clock gate stands at the middle of the registers behind it, where
+# its tree starts, and is assigned to a tap by that place.
+foreach inst [$block getInsts] {
+  if {[is_clock_gate [$inst getMaster]]} {
+    lassign [sink_center_um [[$inst findITerm GCLK] getNet]] x y
+    lassign [site_size_um $site] site_width row_height
+    set row [row_at $y]
+    set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {round([snap_down [expr {$x - $width / 2.0}] $site_width] * $dbu)}] [[$row getBBox] yMin]
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # The top's registers go to the tap of the nearest leaf in their strip.
 set leaf_xs $node_x($levels)
 foreach iterm $top_sinks {
@@ -210,17 +225,72 @@ foreach iterm $top_sinks {
   }
   $iterm connect [$block findNet clk_tap_${side}$nearest]
 }
-# A tap with no registers is taken out again.
+# GATE TAPS
+# A gate's registers come later than the ungated ones of its tap by the
+# gate's delay and its own tree. So the gates of a tap hang from a gate tap
+# of their own, a buffer beside the tap driver on the same input, and each
+# of the two is matched to the banks by itself. The gate's clock pin then
+# gets the earlier arrival that its registers need.
+set gate_taps {}
 foreach name $tap_nets {
+  set gates {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_gate [[$iterm getInst] getMaster]]} {
+      lappend gates $iterm
+    }
+  }
+  if {[llength $gates] == 0} {
+    continue
+  }
+  regsub {^clk_tap_} $name clk_gates_ gate_name
+  set tap_inst [$block findInst ${name}_buffer]
+  lassign [inst_center_um $tap_inst] x y
+  set input [[$tap_inst findITerm A] getNet]
+  set output [odb::dbNet_create $block $gate_name]
+  set rows_down [expr {[string match *north* $name] ? 1 : -1}]
+  set inst [place_clock_buffer ${gate_name}_buffer $tap_buffer $x $y $rows_down]
+  connect_buffer $inst $input $output
+  foreach iterm $gates {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lappend htree_cells [$inst getName]
+  lappend gate_taps $gate_name
+}
+
+# The ungated and the gated registers of axi_clk get a root buffer each
+# beside the port, for the same reason.
+set axi_roots {}
+lassign [port_center_um axi_clk] axi_x axi_y
+set axi_net [$block findNet axi_clk]
+set axi_sinks [lmap iterm [$axi_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+foreach group {registers gates} rows_down {0 1} {
+  set output [odb::dbNet_create $block axi_clk_$group]
+  set inst [place_clock_buffer axi_clk_${group}_buffer $tap_buffer [expr {$axi_x + $axi_root_offset}] $axi_y $rows_down]
+  foreach iterm $axi_sinks {
+    if {[is_clock_gate [[$iterm getInst] getMaster]] == ($group eq "gates")} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  connect_buffer $inst $axi_net $output
+  lappend htree_cells [$inst getName]
+  lappend axi_roots axi_clk_$group
+}
+
+# A tap with no registers is taken out again.
+foreach name [concat $tap_nets $gate_taps] {
   set net [$block findNet $name]
   if {[llength [$net getITerms]] == 1} {
     odb::dbInst_destroy [[$net getFirstOutput] getInst]
     odb::dbNet_destroy $net
     set tap_nets [lsearch -all -inline -not -exact $tap_nets $name]
+    set gate_taps [lsearch -all -inline -not -exact $gate_taps $name]
     set htree_cells [lsearch -all -inline -not -exact $htree_cells ${name}_buffer]
     puts "$name has no registers and is removed"
   }
 }
+set tap_nets [concat $tap_nets $gate_taps $axi_roots]
 foreach name [concat $htree_nets $tap_nets] {
   [$block findNet $name] setSigType CLOCK
 }
@@ -238,12 +308,12 @@ set_dont_touch [get_cells $node_cells]
 set_dont_touch [get_nets [concat $htree_nets $clock_port]]
 
 # TAP TREES
-# Trees are built on the tap nets, axi_clk and the nets behind the clock
-# gates alone, so the H-tree stays as it is. A gated net gets a tree only
+# Trees are built on the tap nets, the axi_clk roots and the nets behind the
+# clock gates alone, so the H-tree stays as it is. A gated net gets a tree only
 # if it is listed.
 set gated_nets [gated_clock_nets]
 puts "nets behind clock gates: [llength $gated_nets]"
-clock_tree_synthesis -clk_nets [concat $tap_nets axi_clk $gated_nets] -buf_list $cts_buffers
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] -buf_list $cts_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -253,7 +323,7 @@ estimate_parasitics -placement
 # Placement estimates make the trunks faster than their routes, so the
 # groups stop short of the banks here and are matched in full at global
 # route.
-set pads [match_taps [concat $tap_nets axi_clk] {estimate_parasitics -placement} $tap_match_reserve]
+set pads [match_taps $tap_nets {estimate_parasitics -placement} $tap_match_reserve]
 set_dont_touch [get_cells [concat $htree_cells $pads]]
 
 # LEGALIZE

@@ -123,11 +123,16 @@ proc report_taps {leaf_count file_name} {
         [format "%.1f-%.1f" [expr {$at_pin + $early}] [expr {$at_pin + $late}]]]
       lappend all [expr {$at_pin + $early}] [expr {$at_pin + $late}]
       foreach side {north south} {
-        if {[[ord::get_db_block] findNet clk_tap_${side}$leaf] eq "NULL"} {
+        set times {}
+        foreach root [list clk_tap_${side}$leaf clk_gates_${side}$leaf] {
+          if {[[ord::get_db_block] findNet $root] ne "NULL"} {
+            lappend times {*}[lmap sink [tree_register_pins $root] {clock_arrival_ps $sink $corner}]
+          }
+        }
+        if {[llength $times] == 0} {
           lappend columns none
           continue
         }
-        set times [lmap sink [tree_register_pins clk_tap_${side}$leaf] {clock_arrival_ps $sink $corner}]
         lappend top {*}$times
         lappend columns [format "%.1f (%d)" [mean $times] [llength $times]]
       }

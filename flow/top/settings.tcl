@@ -132,6 +132,9 @@ set htree_trunk_fraction 0.15
 # Leaves must lie within this distance of the W/16 grid.
 set htree_tolerance 0.1
 set tap_buffer BUFx12f_ASAP7_75t_L
+# The axi_clk root buffers stand this far in from the west edge, clear of
+# the pins' escapes.
+set axi_root_offset 3.0
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_wire_layer M5
 # Delay buffers put the top's registers behind the bank's own tree. They stop
