@@ -29,7 +29,50 @@ set m6_offset [expr {$south_height / 2.0 - $m6_strap_pitch / 4.0}]
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset $m6_offset
 
 # MESH
-set m9_offset [expr {$m9_strap_pitch / 4.0}]
+# The M7 straps lie under the M9 straps, and a bank's clock drop comes down
+# on M7 to the pin at the bank's centre. A strap over that pin leaves the
+# drop no M7 track in the pin's column, and nothing horizontal over the bank
+# to reach it from the next column. So the mesh's offset is the one nearest
+# a quarter pitch that keeps every strap of both nets clear of every bank
+# clock pin.
+set clock_pin_xs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    set box [[$inst findITerm $bank_clock_pin] getBBox]
+    lappend clock_pin_xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+proc strap_clearance {offset pins} {
+  set pitch $::m9_strap_pitch
+  set width $::m7_strap_width
+  set left [expr {$offset + ($::m9_strap_width - $width) / 2.0}]
+  set clearance 1e9
+  foreach x $pins {
+    foreach start [list $left [expr {$left + $pitch / 2.0}]] {
+      set phase [expr {fmod($x - $start, $pitch)}]
+      if {$phase < 0} {
+        set phase [expr {$phase + $pitch}]
+      }
+      set gap [expr {$phase <= $width ? 0.0 : min($phase - $width, $pitch - $phase)}]
+      set clearance [expr {min($clearance, $gap)}]
+    }
+  }
+  return $clearance
+}
+set m9_offset ""
+set quarter [expr {$m9_strap_pitch / 4.0}]
+for {set step 0} {$step * $x_grid < $m9_strap_pitch / 2.0} {incr step} {
+  foreach sign {1 -1} {
+    set offset [expr {$quarter + $sign * $step * $x_grid}]
+    if {$m9_offset eq "" && [strap_clearance $offset $clock_pin_xs] >= $clock_pin_strap_clearance} {
+      set m9_offset $offset
+    }
+  }
+}
+if {$m9_offset eq ""} {
+  error "no mesh offset keeps the straps $clock_pin_strap_clearance um clear of the bank clock pins"
+}
+puts [format "mesh offset %.3f um, straps %.3f um clear of the bank clock pins" $m9_offset [strap_clearance $m9_offset $clock_pin_xs]]
 set m7_offset [expr {$m9_offset + ($m9_strap_width - $m7_strap_width) / 2.0}]
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m9_strap_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4.0}]

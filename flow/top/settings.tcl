@@ -71,6 +71,8 @@ set m9_strap_pitch 17.280
 # since a via stack from M6 to M9 left M7 pads wider than M7's 0.64 um limit
 # on horizontal width. V6 cuts need 0.078 um of pitch to keep their spacing.
 set m7_strap_width 0.544
+# Room on M7 for a bank's clock drop beside the straps.
+set clock_pin_strap_clearance 0.5
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 # Rail vias to the M5 straps keep two cuts, so that their M2 pads end 5 nm
