@@ -87,3 +87,10 @@ names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "cf
          "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]",
          "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "registers are word-aligned and written whole, and no register has bits above 18"
+
+# EXTRA BENCHES
+[[extra_bench]]
+top = "careen_l1d_gating_tb"
+files = ["tb/l1d_model_pkg.sv", "tb/careen_l1d_gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_clk +seed=1", "+test=reset_axi +seed=2", "+test=valid_reset +seed=3", "+test=idle_error +seed=4"]
