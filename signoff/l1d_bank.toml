@@ -51,3 +51,20 @@ input_ns = [0.0, 0.600]
 [[timing.port]]
 name = ["rsp_ecc_error", "rsp_ecc_fatal", "inject_ack", "mb_high", "err_*", "evict_clear", "evict_data", "evict_error", "scan_out"]
 output_ns = [0.0, 0.700]
+
+# EXTRA BENCHES
+# The second bench runs the whole block, as the main bench does, and tests every bank where it stands.
+[[extra_bench]]
+top = "l1d_bank_evict_tb"
+files = ["tb/l1d_model_pkg.sv", "tb/l1d_bank_evict_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=evict_clear +seed=1", "+test=evict_clear +seed=2", "+test=idle_error +seed=3"]
+
+[[extra_bench]]
+top = "careen_l1d_gating_tb"
+files = ["rtl/careen_l1d.sv", "rtl/l1d_top_address.sv", "rtl/l1d_top_command.sv", "rtl/l1d_top_config.sv",
+         "rtl/l1d_top_error_log.sv", "rtl/l1d_top_error_stage.sv", "rtl/l1d_top_flow.sv", "rtl/l1d_top_line.sv",
+         "rtl/l1d_top_request.sv", "rtl/l1d_top_response.sv", "rtl/l1d_top_return.sv", "rtl/l1d_top_valid.sv",
+         "tb/l1d_model_pkg.sv", "tb/careen_l1d_gating_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_clk +seed=1", "+test=reset_axi +seed=2", "+test=valid_reset +seed=3", "+test=idle_error +seed=4"]
