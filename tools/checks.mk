@@ -23,6 +23,37 @@ xcheck:
 	  exit 1; \
 	fi
 
+# ONE BENCH RUN
+# One run of a bench on the RTL under BENCH_ROOT, as the bench fault cases
+# need. It passes with exit 0, a BENCH PASS line and no BENCH FAIL line.
+BENCH_NAME ?= bench_run
+BENCH_ROOT ?= .
+BENCH_LEVEL ?= careen_l1d
+BENCH_TOP ?= careen_l1d_gating_tb
+BENCH_FILES ?= tb/l1d_model_pkg.sv tb/careen_l1d_gating_tb.sv
+BENCH_RUN ?= +test=reset_clk +seed=1
+BENCH_PERIOD_NS ?= 1.25
+BENCH_DIR = build/checks/$(BENCH_NAME)
+
+.PHONY: bench-run
+
+bench-run:
+	rm -rf $(BENCH_DIR)
+	python3 scripts/sram_sim_models.py $(BENCH_DIR)/sram $(CHECKS_SRAM_MODELS)
+	python3 scripts/file_list.py designs/$(BENCH_LEVEL).json $(BENCH_DIR)/files.f --root $(BENCH_ROOT) \
+	  $(BENCH_DIR)/sram/fakeram_256x64.v $(BENCH_DIR)/sram/fakeram7_256x32.v $(BENCH_FILES)
+	status=0; \
+	poppy sim --threads 1 --build-threads 2 -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed $(SIM_SEED) \
+	  $(BENCH_RUN) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/sim.log 2>&1 || status=1; \
+	grep -qx 'BENCH PASS' $(BENCH_DIR)/sim.log || status=1; \
+	! grep -q 'BENCH FAIL' $(BENCH_DIR)/sim.log || status=1; \
+	if [ $$status -ne 0 ]; then \
+	  grep 'MISMATCH' $(BENCH_DIR)/sim.log | head -20; \
+	  echo "bench_run: $(BENCH_TOP) $(BENCH_RUN) failed, see $(BENCH_DIR)/sim.log"; \
+	  exit 1; \
+	fi
+	@echo "bench_run: $(BENCH_TOP) $(BENCH_RUN) passed"
+
 # SCAN SHIFT
 # The netlists are simulated from X with zero-delay cell models.
 SCAN_NAME ?= scan_shift
