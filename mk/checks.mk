@@ -36,7 +36,7 @@ SCAN_BANK_REPORT ?= $(LAYOUT_BANK_DIR)/scan_chains.txt
 SCAN_TOP_REPORT ?= $(LAYOUT_TOP_DIR)/scan_chains.txt
 FLAT_CORNERS ?= SS FF
 
-.PHONY: checks cell-mix cell-mix-synth cell-mix-floorplan cell-mix-layout strip-cuts check-faults
+.PHONY: checks cell-mix cell-mix-synth cell-mix-floorplan cell-mix-layout strip-cuts check-faults bench-faults
 
 checks: xcheck cell-mix scan-shift flat-timing
 
@@ -74,7 +74,7 @@ strip-cuts: build/pnr/top/10_global_route.stamp
 expect_failure = python3 scripts/expect_failure.py
 
 # The strip cut case reads the bank's routed abstract.
-check-faults: build/pnr/bank/14_final.stamp
+check-faults: build/pnr/bank/14_final.stamp bench-faults
 	rm -rf build/checks/faults
 	mkdir -p build/checks/faults/xcheck
 	cp -r rtl build/checks/faults/xcheck/rtl
@@ -117,3 +117,31 @@ check-faults: build/pnr/bank/14_final.stamp
 	$(expect_failure) "beyond 1 ps" -- \
 	  python3 scripts/handoff_slack_compare.py tests/cases/handoff_slack_mean_reference.txt \
 	  --signed tests/cases/handoff_slack_signed.txt --tolerance-ps $(HANDOFF_TOLERANCE_PS) --out build/checks/faults/handoff_slack.txt
+
+# BENCH FAULTS
+# A run of an extra bench fails on a copy of the RTL with a deliberate bug
+# from tests/cases. $(1) case, $(2) message, $(3) bench, $(4) run
+gating_bench = BENCH_LEVEL=careen_l1d BENCH_TOP=careen_l1d_gating_tb BENCH_FILES="tb/l1d_model_pkg.sv tb/careen_l1d_gating_tb.sv"
+evict_bench = BENCH_LEVEL=l1d_bank BENCH_TOP=l1d_bank_evict_tb BENCH_FILES="tb/l1d_model_pkg.sv tb/l1d_bank_evict_tb.sv"
+
+define bench_fault
+	rm -rf build/checks/faults/$(1)
+	mkdir -p build/checks/faults/$(1)
+	cp -r rtl build/checks/faults/$(1)/rtl
+	patch -s -p1 -d build/checks/faults/$(1) < tests/cases/$(1).patch
+	$(expect_failure) "$(2)" -- \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bench-run BENCH_NAME=faults/$(1)_run \
+	  BENCH_ROOT=build/checks/faults/$(1) $($(3)) BENCH_RUN="$(4)"
+endef
+
+bench-faults:
+	$(call bench_fault,top_valid_gate_without_reset,refill after rst_n: set 5,gating_bench,+test=valid_reset +seed=3)
+	$(call bench_fault,top_valid_kept_by_later_reset,from the first cycle after rst_n: accepted,gating_bench,+test=reset_clk +seed=1)
+	$(call bench_fault,top_way_disable_kept_by_later_reset,lsu_way_disable 0100,gating_bench,+test=reset_axi +seed=2)
+	$(call bench_fault,top_injection_kept_by_later_reset,dropped injection: set 29,gating_bench,+test=reset_axi +seed=2)
+	$(call bench_fault,top_log_kept_by_later_reset,after rst_n: register 00c reads 00000002,gating_bench,+test=reset_clk +seed=1)
+	$(call bench_fault,top_fill_ready_first_reset_cycle,fill_ready 1,gating_bench,+test=valid_reset +seed=3)
+	$(call bench_fault,bank_stores_kept_by_later_reset,before rst_n reached the array,gating_bench,+test=reset_clk +seed=1)
+	$(call bench_fault,bank_hit_held_in_idle,a control output is unknown after reset,gating_bench,+test=idle_error +seed=4)
+	$(call bench_fault,bank_hit_held_in_idle,no load three cycles ago,evict_bench,+test=idle_error +seed=3)
+	$(call bench_fault,bank_evict_clear_any_way,no store of that line came since,evict_bench,+test=evict_clear +seed=1)
