@@ -125,13 +125,13 @@ gating_bench = BENCH_LEVEL=careen_l1d BENCH_TOP=careen_l1d_gating_tb BENCH_FILES
 evict_bench = BENCH_LEVEL=l1d_bank BENCH_TOP=l1d_bank_evict_tb BENCH_FILES="tb/l1d_model_pkg.sv tb/l1d_bank_evict_tb.sv"
 
 define bench_fault
-	rm -rf build/checks/faults/$(1)
-	mkdir -p build/checks/faults/$(1)
-	cp -r rtl build/checks/faults/$(1)/rtl
-	patch -s -p1 -d build/checks/faults/$(1) < tests/cases/$(1).patch
+	rm -rf build/checks/bench_faults/$(1)
+	mkdir -p build/checks/bench_faults/$(1)
+	cp -r rtl build/checks/bench_faults/$(1)/rtl
+	patch -s -p1 -d build/checks/bench_faults/$(1) < tests/cases/$(1).patch
 	$(expect_failure) "$(2)" -- \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bench-run BENCH_NAME=faults/$(1)_run \
-	  BENCH_ROOT=build/checks/faults/$(1) $($(3)) BENCH_RUN="$(4)"
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bench-run BENCH_NAME=bench_faults/$(1)_run \
+	  BENCH_ROOT=build/checks/bench_faults/$(1) $($(3)) BENCH_RUN="$(4)"
 endef
 
 bench-faults:
