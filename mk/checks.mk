@@ -137,8 +137,8 @@ endef
 bench-faults:
 	$(call bench_fault,top_valid_gate_without_reset,refill after rst_n: set 5,gating_bench,+test=valid_reset +seed=3)
 	$(call bench_fault,top_valid_kept_by_later_reset,from the first cycle after rst_n: accepted,gating_bench,+test=reset_clk +seed=1)
-	$(call bench_fault,top_way_disable_kept_by_later_reset,lsu_way_disable 0100,gating_bench,+test=reset_axi +seed=2)
-	$(call bench_fault,top_injection_kept_by_later_reset,dropped injection: set 29,gating_bench,+test=reset_axi +seed=2)
+	$(call bench_fault,top_way_disable_kept_by_later_reset,a control output is unknown after reset,gating_bench,+test=reset_axi +seed=2)
+	$(call bench_fault,top_injection_kept_by_later_reset,after axi_rst_n: register 014 reads 0000014c,gating_bench,+test=reset_axi +seed=2)
 	$(call bench_fault,top_log_kept_by_later_reset,after rst_n: register 00c reads 00000002,gating_bench,+test=reset_clk +seed=1)
 	$(call bench_fault,top_fill_ready_first_reset_cycle,fill_ready 1,gating_bench,+test=valid_reset +seed=3)
 	$(call bench_fault,bank_stores_kept_by_later_reset,before rst_n reached the array,gating_bench,+test=reset_clk +seed=1)
