@@ -89,7 +89,7 @@ set placement_density_margin 0.25
 # banks take no cells until fill, and the placer spreads cells wherever the
 # routes fill past this share of the reserved capacity.
 set strip_clear_band 2.700
-set routability_target 0.7
+set routability_target 0.65
 
 # SCAN
 set scan_map {
