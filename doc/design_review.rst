@@ -39,3 +39,28 @@ S4               medium   A full doubleword store over a poisoned word stays poi
                           and fully forwarded loads report the old word's error.          clean check byte. Flags are suppressed when every loaded byte
                                                                                           is forwarded.
 ================ ======== =============================================================== =============================================================== ==========================================
+
+Release 1.1
+-----------
+
+The plan's release 1.1 section, clock gates on the macros and on held register groups, was reviewed in the same way before its RTL was written. The testbench runs named here belong to the benches ``careen_l1d_gating_tb`` and ``l1d_bank_evict_tb``.
+
+================ ======== =============================================================== =============================================================== ==========================================
+Case             Severity Failing case                                                    Fix                                                             Covered by
+================ ======== =============================================================== =============================================================== ==========================================
+R1               high     The macros' Liberty charges their clock pin on every edge, so   Each macro's clock passes its own gate, enabled exactly when    power runs of both levels before and
+                          access enables alone save about 0.26 mW a bank and the block    its ``ce_in`` is. The targets are 22.6 mW a bank, 8.2 mW for    after (``runs/power_gating.rst``)
+                          target is missed.                                               the top's own share and 189 mW for the block.
+R2               high     ``rst_n`` alone for four cycles with no fill leaves a gated     A gate over flops with a synchronous reset takes that reset     ``+test=reset_clk``, ``+test=reset_axi``,
+                          valid bit set, and a refill with the old micro-tag hits two     into its enable. The valid array stays ungated.                 ``+test=valid_reset``, four-state reset
+                          ways. ``axi_rst_n`` alone keeps WAY_DISABLE.                                                                                    check
+R3               medium   Gate delay makes the south group under bank 0 about 80 ps late  The tree is built through each gate, the top's gates hang from  flat timing and the clock report at SS
+                          against the earliest register, so skew reaches 130 ps, and a    gate taps of their own matched to the banks, and every gated    and FF (``make checks``)
+                          bank-to-top hop into a gated register loses its hold margin.    group's arrival is reported.
+R4               medium   A gated hit register repeats a load's response and its error    Hit, way, flags and stage-valid bits stay ungated and cleared   ``+test=idle_error`` at both levels,
+                          flag in the idle cycle after it, and the error is counted       in idle cycles. Only data bits are gated.                       four-state reset check
+                          twice.
+R5               medium   Gating the valid array by groups of sets gathers its flops      The valid array stays ungated.                                  top global route, clock report
+                          away from the north tap columns, which overflowed ten times
+                          more in global route.
+================ ======== =============================================================== =============================================================== ==========================================

@@ -19,7 +19,7 @@ axi_rst_n  \-      synchronous reset of every axi_clk register, active low
 
 A reset of one domain clears that domain's registers alone:
 
-- ``rst_n`` low clears the valid bits (every line becomes invalid), the clk copy of the way-disable mask until it is copied again from WAY_DISABLE after the reset, the merge buffers (stores accepted but not yet written to the arrays are lost), every request in flight (no response comes for a load accepted before the reset), the error log and counts, and the clk side of the command handshakes. While ``rst_n`` is low, ``lsu_ready``, ``lsu_st_ready``, ``fill_ready`` and ``evict_ready`` are low, from the first cycle in which ``rst_n`` is low, and every response valid is low. The array contents are not cleared.
+- ``rst_n`` low clears the valid bits (every line becomes invalid), the clk copy of the way-disable mask until it is copied again from WAY_DISABLE after the reset, the merge buffers (stores accepted but not yet written to the arrays are lost), every request in flight (no response comes for a load accepted before the reset), the error log and counts, and the clk side of the command handshakes. While ``rst_n`` is low, ``lsu_ready``, ``lsu_st_ready``, ``fill_ready`` and ``evict_ready`` are low, from the first cycle in which ``rst_n`` is low. The response outputs are registered, so the response of a load or eviction accepted before the reset can still appear in that first cycle, and every response valid is low from the second. The array contents are not cleared.
 - ``axi_rst_n`` low returns the AXI4-Lite registers to their reset values and drops any command that waits for its acknowledge. While it is low, ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low, and ``cfg_bvalid`` and ``cfg_rvalid`` are low, from the first cycle in which it is low. The clk-side copy of the way-disable mask follows the reset value within four ``clk`` cycles.
 
 A ready output that was low during a reset rises within two ``clk`` cycles (four for the AXI readies, counted in ``clk``) after the reset ends, and a transfer can be made in the first cycle in which it is high.

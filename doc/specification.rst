@@ -190,7 +190,7 @@ While ``inject_req`` is high and ``inject_ack`` is low, the next array write of 
 Eviction
 ~~~~~~~~
 
-While ``evict_req`` is high, ``evict_clear`` is the registered result of: no valid entry of (``evict_set``, ``evict_way``), none being drained, and no store of that (set, way) in the request register or at the bank's inputs. It is therefore correct from the first cycle of ``evict_req``. An eviction read in cycle G reads the evicted way and the check word, corrects in G+2 and drives ``evict_data`` and ``evict_error`` from registers in G+3. ``evict_error`` is low in every other cycle, and ``evict_data`` holds its word until the next eviction. An eviction's errors are logged with source 2.
+While ``evict_req`` is high, ``evict_clear`` is the registered result of: no valid entry of (``evict_set``, ``evict_way``), none being drained, and no store of that (set, way) in the request register or at the bank's inputs. It is therefore never high too early from the first cycle of ``evict_req``. Because the register took its inputs while ``evict_req`` was still low, it is low in that first cycle and rises at the earliest in the second. An eviction read in cycle G reads the evicted way and the check word, corrects in G+2 and drives ``evict_data`` and ``evict_error`` from registers in G+3. ``evict_error`` is low in every other cycle, and ``evict_data`` holds its word until the next eviction. An eviction's errors are logged with source 2.
 
 Error events
 ~~~~~~~~~~~~
