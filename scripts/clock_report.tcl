@@ -94,22 +94,27 @@ puts $report ""
 
 # TAPS
 # Each leaf of the H-tree ends at its bank's clock pin, at the north tap
-# driver of its column and at the south tap driver under the bank.
+# driver of its column and at the south tap driver under the bank. The
+# clock gates of a strip hang from a gate tap driver beside its tap. A tap
+# with no registers was taken out in the layout.
 puts $report "TAPS"
-puts $report [format "%-8s %-6s %-16s %-16s %-16s" leaf corner bank_pin north_tap south_tap]
+puts $report [format "%-8s %-6s %-16s %-16s %-16s %-16s %-16s" leaf corner bank_pin north_tap south_tap north_gates south_gates]
 foreach corner $corners {
   foreach bank $banks {
     regexp {(\d+)$} $bank -> leaf
     set columns [list $bank $corner]
-    foreach name [list $bank/clk clk_tap_north${leaf}_buffer/A clk_tap_south${leaf}_buffer/A] {
-      if {[llength [get_pins -quiet $name]] == 0 && [string match clk_tap_north* $name]} {
+    lassign [arrivals $corner [pin_or_fail $bank/clk]] early late
+    lappend columns [format "%.1f-%.1f" $early $late]
+    foreach name [list clk_tap_north${leaf}_buffer/A clk_tap_south${leaf}_buffer/A \
+      clk_gates_north${leaf}_buffer/A clk_gates_south${leaf}_buffer/A] {
+      if {[llength [get_pins -quiet $name]] == 0} {
         lappend columns none
         continue
       }
       lassign [arrivals $corner [pin_or_fail $name]] early late
       lappend columns [format "%.1f-%.1f" $early $late]
     }
-    puts $report [format "%-8s %-6s %-16s %-16s %-16s" {*}$columns]
+    puts $report [format "%-8s %-6s %-16s %-16s %-16s %-16s %-16s" {*}$columns]
   }
 }
 puts $report ""
