@@ -38,52 +38,57 @@ The top has 2,896 registers on ``clk``. Those in the north strip go to the leaf 
 
 ``axi_clk`` is matched the same way to the banks' registers, and so to the top's registers of ``clk``.
 
-=========== =========================== ===================================
-Group       Delay buffers               Registers
-=========== =========================== ===================================
-north 0-6   3, 4, 2, 1, 2, 4, 4         112, 40, 87, 696, 804, 51, 13
-south 0-7   2, 2, 2, 2, 2, 3, 3, 3      128, 128, 131, 153, 166, 131, 128, 128
-axi_clk     14                          59
-=========== =========================== ===================================
-
 Gated groups
 ------------
 
-Release 1.1 puts clock gates on the macros and on the register groups that hold their value in most cycles (Careen-L1D specification, Clock gating). The H-tree and its taps are unchanged, and the tree is built through each gate.
+Release 1.1 puts clock gates on the macros and on the register groups that hold their value in most cycles (Careen-L1D specification, Clock gating): 64 in each bank and 19 at the top. The H-tree is unchanged, and the tree is built through each gate.
 
-- A gate is placed beside its flops or its macro, and is a sink of the tree that fed those flops in release 1.0.
-- A register gate's clock pin gets an earlier target by its own delay and that of the tree below it, so that its flops arrive with the ungated flops of the same tap, within the skew target of 100 ps across both levels.
-- A macro's gate hangs where the macro's clock pin hung, and the macro's clock arrives later by the gate's delay. The macro's input and output paths absorb it.
-- The bank's clock arcs are written again from the gated bank, and the top's delay buffers are matched again to them.
-- Each gated group's arrival is reported at SS and FF in the clock report, beside the ungated registers of its tap.
+- In the bank the tree builder runs on the whole clock, with each gate as an ordinary sink, and balances the branches behind the gates against the rest, so a gate's clock pin comes earlier by its own delay and that of its tree. A macro's gate is one such sink, and the macro's clock arrives with the bank's registers. The stage stops if a macro is clocked by anything but its own gate.
+- At the top the tree builder builds trees on the listed nets alone and does not balance a gate's branch against its tap. The gates of each south tap therefore hang from a gate tap of their own, a BUFx12f_ASAP7_75t_L one row above the tap driver on the same drop, and ``axi_clk``'s ungated and gated registers get a root buffer each, 3 um in from the west edge. Each root is matched to the banks by itself, so a gate's clock pin gets the earlier arrival that its registers need.
+- Each gate at the top is placed at the middle of its registers before the taps are assigned, and is assigned by that place. The nets behind the gates are listed to the tree builder, so each gets a tree of its own.
+- The bank's clock arcs are written again from the gated bank, and the top's delay buffers are matched to them.
+- The clock report gives each kind of gate's clock pin and registers at SS and FF, beside the ungated registers of each level (``make handoff-timing``).
+
+On route-14 the groups are:
+
+=============== ============================== ===========================================
+Group           Delay buffers                  Registers
+=============== ============================== ===========================================
+north 0-6       4, 3, 2, 2, 2, 3, 4            105, 157, 367, 276, 405, 213, 141
+south 1-5       4, 3, 2, 2, 3                  5, 15, 80, 66, 42 (ungated)
+gates south 0-7 2, 1, 1, 1, 1, 1, 2, 2         two gates and 128 registers each
+axi_clk         15 ungated, 12 gated           5 ungated, 54 behind three gates
+=============== ============================== ===========================================
+
+The south taps of leaves 0, 6 and 7 and the north tap of leaf 7 have no ungated registers and are taken out.
 
 Tap arrivals
 ------------
 
-The arrivals below are after detailed routing and the ECO stage, from the router's extraction with the kit's rules and the routed bank's SS and FF views (``flow/top/13_finish.tcl``, ``build/pnr/top/reports/13_taps.rpt``, route-13). Times are the mean of early and late in ps. The bank's registers are its pin arrival plus the early and late internal insertion of its Liberty, not flat timing, so they are estimates.
+The arrivals below are after detailed routing and the ECO stage, from the router's extraction with the kit's rules and the routed bank's SS and FF views (``flow/top/13_finish.tcl``, ``build/pnr/top/reports/13_taps.rpt``, route-14). Times are the mean of early and late in ps, and the south column counts the registers behind the gates. The bank's registers are its pin arrival plus the early and late internal insertion of its Liberty, not flat timing, so they are estimates.
 
 ======= ========= ============== ========= ========= ========= ============== ========= =========
 Leaf    SS pin    SS bank regs   SS north  SS south  FF pin    FF bank regs   FF north  FF south
 ======= ========= ============== ========= ========= ========= ============== ========= =========
-0       216.7     331.3-375.1    357.7     369.9     144.5     215.3-240.2    222.9     237.6
-1       216.7     331.3-375.2    357.5     345.9     144.5     215.3-240.2    221.6     223.6
-2       216.1     330.7-374.6    353.1     347.6     143.6     214.4-239.3    221.0     223.9
-3       215.7     330.4-374.3    367.2     354.9     143.3     214.2-239.1    223.5     227.0
-4       207.8     322.5-366.3    360.5     350.4     137.3     208.2-233.1    222.8     223.0
-5       207.8     322.4-366.3    351.8     342.2     137.3     208.1-233.1    216.0     218.9
-6       207.1     321.7-365.5    348.6     360.7     136.8     207.6-232.6    216.5     230.1
-7       205.3     319.5-363.4    none      359.6     135.5     206.1-231.0    none      229.2
+0       206.3     344.6-372.8    366.5     367.9     136.9     219.8-238.3    226.8     231.0
+1       205.8     344.0-372.1    359.5     350.4     136.4     219.2-237.8    223.8     223.2
+2       208.2     345.9-374.0    355.6     354.3     138.3     220.9-239.4    220.7     225.8
+3       207.9     345.7-373.8    358.8     352.7     138.1     220.7-239.2    221.0     225.5
+4       202.0     339.8-367.9    349.2     349.4     133.9     216.5-235.1    216.5     223.3
+5       206.1     346.4-374.5    370.7     358.6     137.1     221.1-239.6    226.6     230.2
+6       201.9     340.1-368.3    378.6     365.6     133.4     216.2-234.8    234.3     228.8
+7       199.6     336.8-365.0    none      362.8     131.6     213.9-232.5    none      227.0
 ======= ========= ============== ========= ========= ========= ============== ========= =========
 
 ====================================== ============ ============ ===========
 Figure                                 SS           FF           Target
 ====================================== ============ ============ ===========
-insertion, latest register of clk      375.2 ps     240.2 ps     595 ps
-skew, registers of clk at both levels  55.7 ps      34.1 ps      100 ps
-top registers of clk, mean             357.7 ps     223.6 ps
-``axi_clk`` registers, mean            359.9 ps     208.6 ps
+insertion, latest register of clk      379.8 ps     239.6 ps     595 ps
+skew, registers of clk at both levels  42.9 ps      26.5 ps      100 ps
+top registers of clk, mean             358.4 ps     224.2 ps
+``axi_clk`` registers, mean            391.4 ps     223.7 ps
 ====================================== ============ ============ ===========
 
-- The routed trunks put the bank pins within 11.4 ps of each other at SS on route-13 (5.8 ps on route-12, 2.1 ps on route-8), the west half later. Most of the skew is the bank's own spread of 44 ps between its earliest and latest register.
+- The routed trunks put the bank pins within 8.6 ps of each other at SS on route-14 (11.4 ps on route-13). The bank's own spread between its earliest and latest register is 28 ps in its clock arcs, against 44 ps in release 1.0, since its tree is now balanced through the gates and the macros' gates.
 - ``axi_clk`` runs through buffers alone, while ``clk`` has long trunks. The timed paths between the two clocks absorb the difference between their means.
-- The top's flat timing across both levels, with the sign-off netlists and parasitics of both levels (``make checks`` in the clean-checkout ``make signoff`` of commit 2662d21, route-13), is the measure of record: insertion 418.4 ps at SS and 269.1 ps at FF, skew 53.7 ps and 33.8 ps, and late bank pin arrivals of 229.4 to 250.4 ps at SS and 152.0 to 169.8 ps at FF (``runs/reports/careen_l1d_clock_report.txt``). The figures above come from the layout stage alone.
+- Flat timing across both levels, with the sign-off netlists and parasitics of both levels, is the measure of record (``runs/release_1_1.rst``). The figures above come from the layout stage alone.

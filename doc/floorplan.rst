@@ -16,22 +16,22 @@ We size the bank from the first synthesis. Utilization counts cells and macros o
 
 The bank height is rounded up to whole rows (0.27 um) and its width to the 0.432 um step that the sites (0.054 um) and the M5 tracks (0.048 um) share. The top then rounds the pitch up to the same step, which sets the channel. The cell area is that of the synthesized netlist before scan, taps and repair.
 
-==================================== ================ ==========================
-Item                                 First estimate   First synthesis
-==================================== ================ ==========================
-bank cell area                       2,200 um2        2,901.3 um2
-bank core                            76 x 142 um      80.352 x 150.660 um
-starting utilization                 53%              52.97%
-band at each end of the columns      8 um             12.06 um
-bank pitch                           86 um            90.720 um
-channel                              10 um            10.368 um
-short-edge margin                    5 um             5.184 um
-north strip                          24 um            24.03 um (89 rows)
-south strip                          6 um             6.21 um (23 rows)
-die                                  688 x 172 um     725.760 x 180.900 um (4.012:1)
-==================================== ================ ==========================
+==================================== ================ =============================== ==============================
+Item                                 First estimate   First synthesis                 Release 1.1
+==================================== ================ =============================== ==============================
+bank cell area                       2,200 um2        2,901.3 um2                     2,782.5 um2
+bank core                            76 x 142 um      80.352 x 150.660 um             79.488 x 149.310 um
+starting utilization                 53%              52.97%                          53.0%
+band at each end of the columns      8 um             12.06 um                        11.39 um
+bank pitch                           86 um            90.720 um                       89.856 um
+channel                              10 um            10.368 um                       10.368 um
+short-edge margin                    5 um             5.184 um                        5.184 um
+north strip                          24 um            24.03 um (89 rows)              24.03 um (89 rows)
+south strip                          6 um             6.21 um (23 rows)               6.21 um (23 rows)
+die                                  688 x 172 um     725.760 x 180.900 um (4.012:1)  718.848 x 179.550 um (4.004:1)
+==================================== ================ =============================== ==============================
 
-The first synthesis has 20,083 cells in the bank, 3,795 of them registers. Both bank sides grew from the first estimate, and the die kept its 4:1 outline. A band under 4 um stops the floorplan, because it could not hold the port registers under the pin edges.
+The first synthesis has 20,083 cells in the bank, 3,795 of them registers. Both bank sides grew from the first estimate, and the die kept its 4:1 outline. The clock gates of release 1.1 replace enable multiplexers, so its bank has 19,073 cells and 3,799 registers, and the same rule gives a bank 1.1% narrower and 0.9% lower and a die 6.9 um narrower. A band under 4 um stops the floorplan, because it could not hold the port registers under the pin edges.
 
 Bank
 ----
@@ -124,6 +124,7 @@ top M9           1.600   17.280    mesh and supply pins, four straps of each net
 ================ ======= ========= ================================================================
 
 - The M6 straps of VDD and VSS alternate every 4.32 um. Their offset puts the bank's clock pin midway between two of them.
+- The top's M7 straps lie under its M9 straps, and each bank's clock drop comes down on M7 to the pin at the bank's centre. A strap over that pin leaves the drop no track, so the mesh takes the offset nearest a quarter pitch that keeps every M7 strap 0.5 um clear of every bank clock pin (5.184 um in release 1.1, whose narrower die put straps over the pins of banks 1 and 6 at 4.320 um). The bank pitch leaves the pins at five phases 1.728 um apart on the 8.64 um strap pitch, so 0.59 um is the most that any offset gives.
 - The macro supply pins are M4 straps every 0.768 um across each macro. The bank's M5 straps run over the macros and take vias at every crossing.
 - The bank's rails are doubled on M2, and the straps take their vias from M2. A V1 straight from an M1 rail up the strap stack has no M2 end cap, and then breaks the corner spacing of V1 (V1.S.3) against the router's vias on cell pins.
 - The bank joins M1 to M2, M2 to M5 and M5 to M6. The top joins M1 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9.
@@ -220,7 +221,7 @@ Top script         Step
 15_lib_SS, TT, FF  the top's timing model at one corner each, the banks timed by their own models
 ================== =========================================================================================
 
-- At the top, stage 5 blocks the rows of a 2.7 um band of the north strip above the banks, between their fixed tap and end cells, and stage 13 lifts the blockages before fill (see North strip wiring). The timing-driven placement pass is routability-driven and aims at 0.7 of the reserved routing capacity.
+- At the top, stage 5 blocks the rows of a 2.7 um band of the north strip above the banks, between their fixed tap and end cells, and stage 13 lifts the blockages before fill (see North strip wiring). The timing-driven placement pass is routability-driven and aims at 0.65 of the reserved routing capacity (0.7 in release 1.0, see ``runs/clock_gating.rst``).
 - The top repairs setup to a 10 ps margin and hold to 15 ps before detailed routing, because detailed routing took up to 12 ps of hold from what global route foretold.
 - The ECO stages (the bank's 12_route_repair and the top's 12_eco) run on every build, on the routed database and its extraction. They repair hold to 10 ps and setup below its margin, and route again only the nets that changed. With nothing to repair, the database passes through unchanged. The top's 12_eco times each mode with its own case analysis, so the scan inputs' paths to the chain heads are repaired too.
 - make route-top ends with stage 14. ``make handoff`` runs the top's stage 15.
