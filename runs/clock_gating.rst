@@ -3,6 +3,32 @@ Release 1.1 layout: clock trees through the gates
 
 Release 1.1 puts 64 clock gates in each bank (six on the macros, 58 on 2,856 of its 3,799 flops) and 19 at the top (two under each bank on the fill and eviction line registers, three in the AXI4-Lite register file, 1,078 of its 2,955 flops). The RTL is recorded in ``runs/rtl_freeze.rst``. These runs took both levels to GDS with the gated netlists and decided how the trees are built through the gates. Figures are from the layout flow's own reports, with the router's extraction, unless a line says otherwise.
 
+Gates
+-----
+
+Counted in the synthesized netlists, each gate one ICGx2_ASAP7_75t_R, with the flops (or the macro) on its gated clock:
+
+=============================================== ======= ======= ============
+Gate                                            Level   Gates   Each covers
+=============================================== ======= ======= ============
+macros (``u_way``, ``u_check``, ``u_utag``)     bank    6       one macro
+merge-buffer entry (set, way, data, mask)       bank    22      82 flops
+merge-buffer entry age                          bank    22      7 flops
+forwarding capture data, a way                  bank    4       64 flops
+read data and syndrome, a way                   bank    4       72 flops
+check word as read                              bank    1       32 flops
+drain slot address                              bank    2       32 flops
+drain hold register                             bank    2       97 flops
+eviction data                                   bank    1       64 flops
+fill line register, a bank                      top     8       64 flops
+eviction data register, a bank                  top     8       64 flops
+WAY_DISABLE                                     top     1       4 flops
+INJECT bank, bits and double                    top     1       18 flops
+AXI4-Lite read data                             top     1       32 flops
+=============================================== ======= ======= ============
+
+A bank has 64 gates over its six macros and 2,856 of its 3,799 flops, and the top 19 over 1,078 of its 2,955 flops.
+
 Bank
 ----
 
