@@ -10,7 +10,6 @@ synth-16                      l1d_bank   synthesis        -14       \-        \-
 synth-21                      l1d_bank   synthesis        -19       -80       \-              \-        \-     2,787.1      first_synthesis
 synth-22                      l1d_bank   synthesis        0         0         \-              \-        \-     2,901.3      first_synthesis
 synth-22                      careen_l1d synthesis        -64       -2,397    \-              \-        \-     1,653.4      first_synthesis
-synth-23                      l1d_bank   synthesis        -14.7     -14.7     \-              \-        \-     2,782.5      rtl_freeze
 place-1                       l1d_bank   detailed place   +136.9    0         -8.9 (SS)       \-        \-     3,223.6      first_placement
 place-1                       careen_l1d detailed place   +105.9    0         \-              \-        \-     1,924.2      first_placement
 route-1                       l1d_bank   detailed route   +55.8     0         +20.0 (FF)      5         4      \-           bank_first_route
@@ -67,4 +66,14 @@ signoff-16                    careen_l1d deck, seed 7     \-        \-        \-
 release-1                     l1d_bank   release bars     +93.4     0         +17.4 (FF)      0         0      3,381.4      release
 release-1                     careen_l1d release bars     +110.8    0         +14.1 (FF)      \-        0      2,706.3      release
 flat-7                        both       release netlist  +86.7     0         +14.1 (FF)      \-        \-     29,757.3     release
+synth-23                      l1d_bank   synthesis        -14.7     -14.7     \-              \-        \-     2,782.5      rtl_freeze
+synth-23                      careen_l1d synthesis        +18.7     0         \-              \-        \-     1,660.0      rtl_freeze
+route-14 bank                 l1d_bank   GDS              +81.2     0         +19.0 (FF)      0 (0)     0      \-           clock_gating
+route-14a                     careen_l1d GDS              +57.5     0         +14.3           0 (0)     0      \-           clock_gating
+route-14b gate taps           careen_l1d GDS              +41.8     0         +14.3           0 (0)     0      \-           clock_gating
+route-14c mesh offset         careen_l1d GDS              \-        \-        \-              0 (0)     0      \-           clock_gating
+route-14                      careen_l1d GDS              +119.5    0         +12.7           0 (0)     0      \-           clock_gating
+power-1.0                     both       power            \-        \-        \-              \-        \-     \-           power_gating
+power-1.1                     both       power            \-        \-        \-              \-        \-     \-           power_gating
+flat-8                        both       route-14 netlist +110.6    0         +11.8 (FF)      \-        \-     \-           clock_gating
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================
