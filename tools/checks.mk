@@ -54,6 +54,40 @@ bench-run:
 	fi
 	@echo "bench_run: $(BENCH_TOP) $(BENCH_RUN) passed"
 
+# GATE SIMULATION OF THE TOP
+# Every run of the top's bench on a netlist of the top, with zero-delay cell
+# models and the banks as RTL, in the simulator. It stands in for the sign-off
+# command's own gate simulation of the top, whose simulator does not pass
+# input changes to the registers behind the register file's clock gates.
+GATESIM_NAME ?= gatesim_top
+GATESIM_NETLISTS ?= build/synth/careen_l1d/careen_l1d.v $(SIGNOFF_TOP_DIR)/layout/final.v
+gatesim_dir = build/checks/$(GATESIM_NAME)
+GATESIM_RUNS ?= $(shell python3 -c 'import json; print("\n".join(r.replace(" ", ",") for r in json.load(open("designs/careen_l1d.json"))["bench"]["plusargs"]))')
+gatesim_bench = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/careen_l1d.json"))["bench"]["files"]))')
+gatesim_bank_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/l1d_bank.json"))["files"]))')
+
+.PHONY: gatesim-top
+
+gatesim-top:
+	rm -rf $(gatesim_dir)
+	python3 scripts/cell_models.py $(CHECKS_CELL_MODELS) $(gatesim_dir)/cells
+	python3 scripts/sram_sim_models.py $(gatesim_dir)/sram $(CHECKS_SRAM_MODELS)
+	status=0; index=0; \
+	for netlist in $(GATESIM_NETLISTS); do \
+	  index=$$((index + 1)); \
+	  test -s $$netlist || { echo "gatesim_top: missing netlist $$netlist"; status=1; continue; }; \
+	  cat $(gatesim_dir)/cells/cells.f > $(gatesim_dir)/files$$index.f; \
+	  printf '%s\n' $(gatesim_dir)/sram/*.v $$netlist $(gatesim_bank_rtl) $(filter-out rtl/%,$(gatesim_bench)) >> $(gatesim_dir)/files$$index.f; \
+	  for run in $(GATESIM_RUNS); do \
+	    log=$(gatesim_dir)/netlist$$index.$$run.log; \
+	    poppy sim --threads 1 --build-threads 2 -f $(gatesim_dir)/files$$index.f -nospecify --top careen_l1d_tb \
+	      --seed $(SIM_SEED) $$(echo $$run | tr , ' ') +period_ns=1.25 > $$log 2>&1 || { echo "gatesim_top: $$netlist $$run exits with an error"; status=1; }; \
+	    grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || { grep -m 3 MISMATCH $$log; echo "gatesim_top: $$netlist $$run failed, see $$log"; status=1; }; \
+	  done; \
+	done; \
+	test $$status -eq 0
+	@echo "gatesim_top: every run passed on $(GATESIM_NETLISTS)"
+
 # SCAN SHIFT
 # The netlists are simulated from X with zero-delay cell models.
 SCAN_NAME ?= scan_shift
