@@ -38,7 +38,7 @@ FLAT_CORNERS ?= SS FF
 
 .PHONY: checks cell-mix cell-mix-synth cell-mix-floorplan cell-mix-layout strip-cuts check-faults bench-faults
 
-checks: xcheck cell-mix scan-shift flat-timing
+checks: xcheck cell-mix scan-shift flat-timing gatesim-top
 
 # CELL MIX
 cell_mix = python3 scripts/cell_mix.py $(addprefix --lef ,$(CHECKS_LEFS)) --out build/checks
@@ -74,8 +74,13 @@ strip-cuts: build/pnr/top/10_global_route.stamp
 expect_failure = python3 scripts/expect_failure.py
 
 # The strip cut case reads the bank's routed abstract.
-check-faults: build/pnr/bank/14_final.stamp bench-faults
+check-faults: build/pnr/bank/14_final.stamp build/synth/careen_l1d/careen_l1d.v bench-faults
 	rm -rf build/checks/faults
+	python3 scripts/tie_gate_enable.py build/synth/careen_l1d/careen_l1d.v build/checks/faults/gatesim/careen_l1d.v \
+	  '\u_config.u_way_disable_gate.u_cell '
+	$(expect_failure) "gatesim_top: build/checks/faults/gatesim/careen_l1d.v +test=way_disable,+seed=6 failed" -- \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory gatesim-top GATESIM_NAME=faults/gatesim_run \
+	  GATESIM_NETLISTS=build/checks/faults/gatesim/careen_l1d.v GATESIM_RUNS=+test=way_disable,+seed=6
 	mkdir -p build/checks/faults/xcheck
 	cp -r rtl build/checks/faults/xcheck/rtl
 	patch -s -p1 -d build/checks/faults/xcheck < tests/cases/xcheck_unreset_evict_stage.patch
