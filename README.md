@@ -1,45 +1,51 @@
 # Careen-L1D
 
-Careen-L1D is the 64 KB, four-way, sum-addressed L1 data cache of one server core, in ASAP7 at 800 MHz. It serves two loads and one store a cycle from the load-store unit, takes 512-bit line fills and returns evictions on the L2 side, and has AXI4-Lite registers for way disable, error log and error injection. It is built as eight identical hardened bank partitions (`l1d_bank`, six SRAM macros each, 48 in all) under the top level `careen_l1d`, about 173,000 cells after synthesis.
+Careen-L1D is the 64 KB, four-way, sum-addressed L1 data cache of one server core, in ASAP7 at 800 MHz. It serves two loads and one store a cycle from the load-store unit, takes 512-bit line fills and returns evictions on the L2 side, and has AXI4-Lite registers for way disable, error log and error injection. It is built as eight identical hardened bank partitions (`l1d_bank`, six SRAM macros each, 48 in all) under the top level `careen_l1d`, about 164,000 cells after synthesis. Release 1.1 clocks each macro and each register group that holds its value through its own clock gate.
 
 ![Careen-L1D, routed](doc/images/careen_l1d_small.png)
 
-**Status: release 1.0, signed off at both levels.** `make signoff` from a clean checkout of commit 2662d21 rebuilt both levels from the committed files and gave SIGNOFF PASS for the bank partition `l1d_bank` and the top `careen_l1d` (route-13), and the project's own checks passed on the same layouts (`runs/closure.rst`, `runs/reports/l1d_bank_signoff.txt`, `runs/reports/careen_l1d_signoff.txt`, `runs/reports/closure_checks.txt`). The top's whole run takes about 80 minutes at two cores, alone on the machine, because its mutant proofs take about 15 GB each. Nothing stands in `signoff/pending`. What remains open is listed below the table.
+**Status: release 1.1 is not signed off at the top.** `make signoff` from a clean checkout of commit 753f080 rebuilt both levels and gave SIGNOFF PASS for the bank partition `l1d_bank` (28 passed) and SIGNOFF FAIL for the top `careen_l1d` (route-14), whose one failing check is the command's own gate simulation (`runs/release_1_1.rst`, `runs/reports/l1d_bank_signoff_1_1.txt`, `runs/reports/careen_l1d_signoff_1_1.txt`). Its simulator keeps stale data in the registers behind the AXI4-Lite register file's clock gates, where an event-driven simulator passes the same netlist and models, so the check stands in `signoff/pending` with a `tool:` reason and `make gatesim-top` stands in for it (every run passes on both netlists). Every other check passed at both levels, and the project's own checks passed on the same layouts. Release 1.0 (commit 9851da9) is signed off, and both its levels were rebuilt from the committed files of 604d12f, whose code is that of 9851da9, for the power runs of `runs/power_gating.rst`.
 
 ## Targets and results
 
-All figures come from the clean-checkout `make signoff` of commit 2662d21 (route-13), unless the Run column names another run.
+All figures come from the clean-checkout `make signoff` of commit 753f080 (route-14) and `make checks` and `make gatesim-top` on its runs, unless the Run column names another run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 0.63 V, 100 C | 1.25 ns | setup slack +110.8 ps in the top's run; flat across both levels +86.7 ps at SS, +236.5 ps at FF | sign-off slack check; `make checks` (flat timing) |
+| Clock `clk` at SS, 0.63 V, 100 C | 1.25 ns | setup slack +169.2 ps in the top's run, +87.3 ps in the bank's; flat across both levels +110.6 ps at SS, +223.7 ps at FF | sign-off slack check; `make checks` (flat timing) |
 | Clock `axi_clk` | 2.5 ns, synchronous half rate | timed with `clk` in the same runs, no failing path | sign-off slack check |
-| Hold at SS and FF, 10 ps uncertainty | met | top's run +14.1 ps (FF); flat +37.6 ps at SS, +14.1 ps at FF; bank's run +17.4 ps (FF) | sign-off slack check; flat timing |
-| Cross-boundary hold | met | top to bank +58.8 ps, bank to top +36.0 ps at FF | flat timing |
-| Modes | func and shift | both timed; shift hold as func, setup +7,728.5 ps | flat timing |
-| Clock insertion across both levels | at most 595 ps | 418.4 ps at SS, 269.1 ps at FF | flat timing |
-| Clock skew across both levels | at most 100 ps | 53.7 ps at SS, 33.8 ps at FF | flat timing |
+| Hold at SS and FF, 10 ps uncertainty | met | top's run +11.8 ps (FF); flat +29.5 ps at SS, +11.8 ps at FF; bank's run +18.5 ps (FF) | sign-off slack check; flat timing |
+| Cross-boundary hold | met | top to bank +58.6 ps, bank to top +39.4 ps at FF | flat timing |
+| Modes | func and shift | both timed; shift hold as func, setup +7,726.8 ps | flat timing |
+| Clock insertion across both levels | at most 595 ps | 422.0 ps at SS, 271.4 ps at FF | flat timing |
+| Clock skew across both levels | at most 100 ps | 39.7 ps at SS, 31.3 ps at FF; every gated group's latest register by 422.0 ps at SS, the latest ungated one's | flat timing; clock report on route-14 (`runs/clock_gating.rst`) |
+| Clock-gating checks | met at SS in both modes | no failing gating check in either mode | sign-off slack check, both levels |
+| Power, workload at 1.25 ns, TT | at most 22.6 mW a bank, 8.2 mW top's own, 189 mW block | 18.15 mW a bank, 7.59 mW top's own, 152.76 mW block (release 1.0: 30.21, 9.27, 250.92) | sign-off power check, both levels (`runs/power_gating.rst`) |
 | Load latency | 5 cycles, ECC flags 1 later | checked in every bench run | bench at both levels |
 | Throughput | load_rate 2.0, store_rate 1.0 | 2.000 and 1.000 | workload run, both levels' sign-off runs |
-| Hold buffers | under 10% of cell area | 2.38% of 29,757 um2 (10,891 cells) | `make checks` (cell mix) |
-| SLVT cells | at most 32% | 0.89% of 203,945 placed cells | `make checks` (cell mix) |
-| Static IR drop | 1.0% bank, 2.0% top | bank 0.29%; top 1.60%, fed at all its M9 pin shapes (no bump map yet) | both levels' sign-off runs |
-| Die area (locked goals) | at most 12,106 um2 bank, 131,290 um2 top | 12,105.8 and 131,290.0 um2 | sign-off goals check |
-| Starting utilization of the bank | 53% | 52.97% | `make cell-mix-floorplan` |
-| Global route overflow | none before detailed routing | 0 edges over reserved capacity, before and after the repair | route-13 (`runs/top_route13.rst`) |
-| Scan | every chain shifts | 10 chains (8 x 3,795, 2,896 and 59 flops), no mismatch | `make checks` (scan shift) |
+| Hold buffers | under 10% of cell area | 3.35% of 29,493 um2 (15,046 cells) | `make checks` (cell mix) |
+| SLVT cells | at most 32% | 3.85% of 200,842 placed cells | `make checks` (cell mix) |
+| Static IR drop | 1.0% bank, 2.0% top | bank 0.32%; top 1.51%, fed at all its M9 pin shapes (no bump map yet) | both levels' sign-off runs |
+| Die area (locked goals) | at most 12,106 um2 bank, 131,290 um2 top | 11,868.4 and 129,069.2 um2 | sign-off goals check |
+| Starting utilization of the bank | 53% | 53.03% | `make cell-mix-floorplan` |
+| Global route overflow | none before detailed routing | 0 edges over reserved capacity at the end of global route and after the repair | route-14 (`runs/clock_gating.rst`) |
+| Supply straps | inside the die outline | M8 and M9 end on or inside the outline, and the abstract check finds no shape past it | route-14, hand-off abstract check |
+| Scan | every chain shifts | 10 chains (8 x 3,799, 2,896 and 59 flops), no mismatch | `make checks` (scan shift) |
 | Reset | no control output unknown after reset | 0 unknown bits over 246 cycles | `make checks` (four-state reset check) |
-| Cells | about 20,000 a bank, 12,000 at the top | 20,083 a bank, 11,952 at the top after synthesis | sign-off size check |
+| Gate-level simulation | every bench run passes on both netlists | bank: 24 of 24 in the sign-off check; top: 12 of 24 in the sign-off check (open, tool), 24 of 24 in `make gatesim-top` | sign-off gatesim; `make gatesim-top` |
+| Cells | about 20,000 a bank, 12,000 at the top | 19,073 a bank, 11,792 at the top after synthesis | sign-off size check |
 
 SRAM timing, power and IR figures rest on the macros' typical-only views, with a 10% derate at SS and FF, and are estimates. The locked limits give each level a `cells` figure of twice its estimate (40,000 a bank and 24,000 at the top). It is a planning ceiling for the size check, because synthesis settings alone move a count by half, and the table above compares the counts with the requirements' own estimates. The deck of the sign-off command judges 278 of the top's 1,387 windows in each draw, and a fault outside them would not be seen. runs/index.rst lists every run.
 
 ## Open items
 
-- The deck has judged two draws of 278 of the top's 1,387 windows on route-13 (the default and seed 7), both with no fault. Six draws on route-12 passed.
+- `careen_l1d:gatesim` is open with a `tool:` reason (`signoff/pending`). The command's gate simulation builds the top's netlist in Verilator, which does not pass the testbench's changes of `cfg_wdata` to the registers behind the AXI4-Lite register file's gates. The same flattened netlist and cell models pass in an event-driven simulator, `make gatesim-top` passes every run on both netlists, and the equivalence and RTL checks prove the netlists equal to the RTL. Release 1.0 met the same fault on the AXI address buses and routed them through module variables in its testbench, which is locked for this release.
+- The deck has judged one draw of 278 of the top's 1,387 windows on route-14 (the default), with no fault.
 - The top's drop was judged with ideal supplies at all 42 M9 pin shapes of each net, since no bump map is given.
-- The top's M9 supply straps reach 9 nm past its north and south edges, and its abstract shows them so.
+- The top's outermost VSS rails and their vias up to M5 reach 9 to 23 nm past its north and south edges in the GDS. The abstract's obstructions are clipped to the outline and do not show them.
 - The hand-off SDC was checked in the layout tool's timer, which joins the two levels' SPEF across each bank's edge. Plain OpenSTA does not (`doc/integration.rst`).
-- Bank mutant 90 (the store-way compare of `evict_clear`) survives at the bank level only, since the top ignores `evict_clear` in the second cycle of `evict_req`.
+- Bank mutant 90 (the store-way compare of `evict_clear`) is caught by the bank-level testbench `l1d_bank_evict_tb`, which counts for the mutants check but not at a release, where the bank's own bench binds and the mutant survives.
+- Mutants 98 and 106 of the bank, a macro gate's enable held on, only cost power, which no testbench sees. The command sets them aside.
 - SRAM figures are estimates, as above.
 
 ## Building
@@ -52,6 +58,7 @@ The project needs the `signoff` command, the ASAP7 kit in `$FLOW_HOME/platforms/
 | `make route-bank route-top` | every stage of both levels to GDS, each redone only when its inputs' content changes |
 | `make strip-cuts` | nets across vertical cuts of the top's north strip, by their source |
 | `make signoff` | both levels from a clean build to GDS, the sign-off command at each level with `--record`, then the project's own checks |
+| `make gatesim-top` | every run of the top's testbench on its synthesized and final netlists in the simulator, which stands in for the command's gate simulation of the top |
 | `make release` | the sign-off command's release bars at both levels, on the same layouts |
 | `make handoff` | the hand-off views in `build/handoff`, after `make signoff` (see [doc/integration.rst](doc/integration.rst)) |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
