@@ -76,4 +76,7 @@ route-14                      careen_l1d GDS              +119.5    0         +1
 power-1.0                     both       power            \-        \-        \-              \-        \-     \-           power_gating
 power-1.1                     both       power            \-        \-        \-              \-        \-     \-           power_gating
 flat-8                        both       route-14 netlist +110.6    0         +11.8 (FF)      \-        \-     \-           clock_gating
+signoff-17                    l1d_bank   full sign-off    +87.3     0         +18.5 (FF)      0         0      3,332.2      release_1_1
+signoff-18                    careen_l1d full sign-off    +169.2    0         +11.8 (FF)      \-        0      \-           release_1_1
+flat-9                        both       sign-off netlist +110.6    0         +11.8 (FF)      \-        \-     29,493.1     release_1_1
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================
