@@ -132,11 +132,11 @@ top M9           1.600   17.280    mesh and supply pins, four straps of each net
 - The bank's abstract obstructs each of its layers up to its outline. The router keeps line and end spacing to such an obstruction but not corner spacing, and on route-11 a top-level M3 wire ended 13 nm above bank 6's north edge, diagonally from the bank's own M3, where M3.S.6 asks 20 nm. The top's detailed route therefore blocks a 40 nm band just outside every bank edge on M2 to M6, with a gap 0.1 um wider on each side than each of the bank's pins on that layer (608 pieces on route-12).
 - The top joins each bank from the bank's M6 pins to its own M7 straps, with V6 cuts at a pitch of 0.078 um, and M8 and M9 join at 0.114 um. Stacks straight from M6 to M9 left M7 pads 1.58 um wide, over M7's limit of 0.64 um on horizontal width (M7.W.2), and V6 cuts 34 nm apart (V6.S.1-2-3).
 - The top's grid keeps a halo of 0.5 um around every bank. Without it the strips' M6 straps stopped 0.064 um short of a bank's side edge and broke M6 spacing to the bank's own straps.
-- The grid generator also makes supply pins of the rail ends on the die edge. The bank's script removes them, which leaves its supply pins on M6 alone. The top's script makes each M9 strap one pin shape of its net, 42 for VDD and 42 for VSS.
+- The grid generator also makes supply pins of the rail ends on the die edge. The bank's script removes them, which leaves its supply pins on M6 alone. The top's script makes each M9 strap one pin shape of its net, 41 for VDD and 42 for VSS with the mesh offset of release 1.1 (42 of each in release 1.0).
 - The top's M9 straps run from the south die edge to the north one and end on them. The generator widens the core by half a rail width to cover the outermost rails, and the rows end on the die's north and south edges, so straps left to it reached 9 nm past both edges in release 1.0. The outermost VSS rails and their vias up to M5 still reach 9 to 23 nm past those edges, which the abstract's clipped obstructions do not show.
 - Each supply net passes the connectivity check at both levels.
 
-The static drop is shared as 1.0% in a bank and 2.0% at the top. The sign-off IR check on the current routed bank, fed at its own M6 pins, gave 0.28% on VDD and 0.29% on VSS (``build/signoff/l1d_bank/ir``). The top's run in the clean-checkout ``make signoff`` of route-13 read 1.60% (11.2 mV), fed at every one of its M9 pin shapes, since no bump map is given yet (``runs/closure.rst``), as on route-12.
+The static drop is shared as 1.0% in a bank and 2.0% at the top. The sign-off IR check on the current routed bank, fed at its own M6 pins, gave 0.28% on VDD and 0.29% on VSS (``build/signoff/l1d_bank/ir``). The top's run in the clean-checkout ``make signoff`` of route-14 read 1.51%, fed at every one of its M9 pin shapes, since no bump map is given yet (``runs/release_1_1.rst``). The bank's read 0.32% there.
 
 Taps
 ----

@@ -1,9 +1,9 @@
 Careen-L1D integration
 ======================
 
-Careen-L1D is delivered as one hard block, ``careen_l1d``, of 725.760 x 180.900 um in ASAP7. It holds eight placed copies of the hardened bank ``l1d_bank`` (``u_bank0`` to ``u_bank7``) in one row between a north and a south strip. The load-store interface is on the north edge, the fill and eviction buses on the south edge, and AXI4-Lite and scan on the west edge. Signals route on M2 to M7 over the rails on M1, and M8 and M9 carry the supply mesh. The floorplan and clock tree are described in *Careen-L1D floorplan* and *Careen-L1D clock tree*, and the ports in *Careen-L1D interface*.
+Careen-L1D is delivered as one hard block, ``careen_l1d``, of 718.848 x 179.550 um in ASAP7. It holds eight placed copies of the hardened bank ``l1d_bank`` (``u_bank0`` to ``u_bank7``) in one row between a north and a south strip. The load-store interface is on the north edge, the fill and eviction buses on the south edge, and AXI4-Lite and scan on the west edge. Signals route on M2 to M7 over the rails on M1, and M8 and M9 carry the supply mesh. The floorplan and clock tree are described in *Careen-L1D floorplan* and *Careen-L1D clock tree*, and the ports in *Careen-L1D interface*.
 
-Both levels give ``SIGNOFF PASS`` in ``make signoff`` from a clean checkout of commit 2662d21 (route-13 at the top), which rebuilt both levels from the committed files, ran the sign-off command at each level and then the project's own checks (``runs/closure.rst``, ``runs/reports/l1d_bank_signoff.txt``, ``runs/reports/careen_l1d_signoff.txt``). Every figure below names its run. The static drop was judged with the top fed at all of its M9 pin shapes, since no bump map is given yet, and SRAM figures rest on typical-only views and are estimates.
+Release 1.1 is ``make signoff`` from a clean checkout of commit 753f080 (route-14 at the top), which rebuilt both levels from the committed files and ran the sign-off command at each level, followed by the project's own checks (``runs/release_1_1.rst``, ``runs/reports/l1d_bank_signoff_1_1.txt``, ``runs/reports/careen_l1d_signoff_1_1.txt``). The bank gives ``SIGNOFF PASS``. The top passes every check but the command's gate simulation, which is open with a tool reason and for which ``make gatesim-top`` stands in, so the top is not signed off. Every figure below names its run. The static drop was judged with the top fed at all of its M9 pin shapes, since no bump map is given yet, and SRAM figures rest on typical-only views and are estimates.
 
 Hand-over views
 ---------------
@@ -49,25 +49,25 @@ the same three
 Constraints for chip integration
 --------------------------------
 
-The project's constraints take their port delays from the mean clock arrival of the built tree through the sign-off command's SDC helper. The hand-off SDC replaces that reference by fixed delays. For each clock, the register whose arrival is nearest the mean is taken, and its late arrival serves input maximum and output minimum delays, its early arrival input minimum and output maximum. The values, from the sign-off netlists and parasitics of 2662d21, are in ps.
+The project's constraints take their port delays from the mean clock arrival of the built tree through the sign-off command's SDC helper. The hand-off SDC replaces that reference by fixed delays. For each clock, the register whose arrival is nearest the mean is taken, and its late arrival serves input maximum and output minimum delays, its early arrival input minimum and output maximum. The values, from the sign-off netlists and parasitics of 753f080, are in ps.
 
-=========================== ============================================ =============== ===============
-Level and clock             Reference register                           SS early / late FF early / late
-=========================== ============================================ =============== ===============
-``careen_l1d``, ``clk``     ``u_bank3/u_merge_buffer.entry_mask[15][5]`` 328.0 / 381.5   215.2 / 248.7
-``careen_l1d``, ``axi_clk`` ``u_config.inject_bit_b[5]``                 337.1 / 381.1   196.0 / 220.5
-``l1d_bank``, ``clk``       ``fill_slot_set[1][6]``                      115.2 / 139.8   70.7 / 84.4
-=========================== ============================================ =============== ===============
+=========================== ================================================== =============== ===============
+Level and clock             Reference register                                 SS early / late FF early / late
+=========================== ================================================== =============== ===============
+``careen_l1d``, ``clk``     ``u_bank6/u_merge_buffer.g_entry[11].mask_q[7]``   343.8 / 401.8   222.3 / 258.2
+``careen_l1d``, ``axi_clk`` ``u_config.inject_bit_a[1]``                       362.6 / 416.4   208.9 / 237.6
+``l1d_bank``, ``clk``       ``ld0_set_q[4]``                                   140.9 / 166.5   84.4 / 98.4
+=========================== ================================================== =============== ===============
 
-A fresh timer session without the helper, on the hand-off netlists and SPEF, reads the hand-off SDC and gives the worst slacks of flat timing within 1 ps (``build/handoff/timing/slack_check.txt``):
+A fresh timer session without the helper, on the hand-off netlists and SPEF, reads the hand-off SDC and gives the worst slacks of flat timing within 0.6 ps (``build/handoff/timing/slack_check.txt``):
 
 ====== ====== =============== ============ ============== ===========
 Mode   Corner Setup, hand-off Setup, flat  Hold, hand-off Hold, flat
 ====== ====== =============== ============ ============== ===========
-func   SS     86.66           86.7         37.63          37.6
-func   FF     236.46          236.5        14.12          14.1
-shift  SS     7,728.49        7,728.5      37.63          37.6
-shift  FF     7,845.73        7,845.7      14.12          14.1
+func   SS     111.17          110.6        29.51          29.5
+func   FF     223.45          223.7        11.82          11.8
+shift  SS     7,726.84        7,726.8      29.51          29.5
+shift  FF     7,847.47        7,847.5      11.82          11.8
 ====== ====== =============== ============ ============== ===========
 
 Slacks are in ps. The flat figures are those of ``make checks`` in the same ``make signoff``.
@@ -110,21 +110,21 @@ Cells and nets are derated by 5% either way at both levels, and the SRAMs by 10%
 Clock
 -----
 
-``clk`` enters on M7 at the centre of the north edge (362.896, 180.865 um). From there a symmetric binary H-tree of BUFx16f_ASAP7_75t_L cells runs along one trunk row in the north strip on M6 and drops on M7 to the clock pin at the centre of each bank, which is 1.0 x 0.160 um on M6. Every branch from the pin to a bank passes the same four buffers and the same wire. Each bank builds its own tree from that pin. The top's own registers hang from north and south taps at each leaf, behind delay buffers that bring their mean arrival to that of the banks' registers. ``axi_clk`` enters on the west edge, has a tree of its own, and is matched the same way. It is a synchronous half-rate clock from the same source, in phase with ``clk``.
+``clk`` enters on M7 at the centre of the north edge (359.440, 179.515 um). From there a symmetric binary H-tree of BUFx16f_ASAP7_75t_L cells runs along one trunk row in the north strip on M6 and drops on M7 to the clock pin at the centre of each bank, which is 1.0 x 0.160 um on M6. Every branch from the pin to a bank passes the same four buffers and the same wire. Each bank builds its own tree from that pin. The top's own registers hang from north and south taps at each leaf, and its clock gates from gate taps beside them, behind delay buffers that bring each group's mean arrival to that of the banks' registers. ``axi_clk`` enters on the west edge, has a tree of its own, and is matched the same way. It is a synchronous half-rate clock from the same source, in phase with ``clk``.
 
-The insertion target is 595 ps and the skew target 100 ps, both over every register of ``clk`` at both levels. The figures below are from flat timing of both levels on the sign-off netlists and parasitics of 2662d21 (``build/handoff/clock_report.txt``, excerpt in ``runs/reports/careen_l1d_clock_report.txt``), in ps.
+The insertion target is 595 ps and the skew target 100 ps, both over every register of ``clk`` at both levels. The figures below are from flat timing of both levels on the sign-off netlists and parasitics of 753f080 (``build/handoff/clock_report.txt``, a copy in ``runs/reports/careen_l1d_clock_report_1_1.txt``), in ps. The report also gives each kind of clock gate's clock pin and registers at both corners.
 
 ========================================== ============== ============== ========
 Figure                                     SS             FF             Target
 ========================================== ============== ============== ========
-arrival at the bank clock pins, late       229.4-250.4    152.0-169.8
-insertion, latest register of ``clk``      418.4          269.1          595
-skew, registers of ``clk``, both levels    53.7           33.8           100
-skew within each bank                      31.5           18.8
-skew of the top's ``clk`` registers        36.9           28.6
-skew of the ``axi_clk`` registers          1.8            1.7
-worst hold, top to bank                    +134.2         +58.8
-worst hold, bank to top                    +87.8          +36.0
+arrival at the bank clock pins, late       221.7-241.7    146.1-163.9
+insertion, latest register of ``clk``      421.7          271.4          595
+skew, registers of ``clk``, both levels    39.7           31.3           100
+skew within each bank                      17.8           15.7
+skew of the top's ``clk`` registers        36.0           30.6
+skew of the ``axi_clk`` registers          32.4           22.1
+worst hold, top to bank                    +136.5         +58.6
+worst hold, bank to top                    +97.8          +39.4
 ========================================== ============== ============== ========
 
 The clock report gives the worst hold across the boundary for each bank and direction. The top's layout stage reports its own view of the taps in ``build/pnr/top/reports/13_taps.rpt``, from the router's extraction and the banks' Liberty arcs.
@@ -132,11 +132,11 @@ The clock report gives the worst hold across the boundary for each bank and dire
 Power
 -----
 
-- Supply pins are ``VDD`` and ``VSS`` on M9 at the top (42 pin shapes of each), the straps of a 1.6 um mesh at a 17.28 um pitch. M8 carries the second layer of the mesh, 1.6 um wide at a 21.6 um pitch. The mesh is meant to be fed from bumps on M9.
+- Supply pins are ``VDD`` and ``VSS`` on M9 at the top (41 pin shapes of VDD and 42 of VSS), the straps of a 1.6 um mesh at a 17.28 um pitch. M8 carries the second layer of the mesh, 1.6 um wide at a 21.6 um pitch. The mesh is meant to be fed from bumps on M9.
 - Each bank has its supply pins on M6 (51 shapes per net), and the top reaches them by V6 to V8 stacks from its M9 straps.
 - The static IR drop is shared out as 1.0% in a bank and 2.0% at the top (``signoff/l1d_bank.limits.toml``, ``signoff/careen_l1d.limits.toml``), since the drops of the two levels add.
 - The bank's sign-off run measured 0.29% of 0.70 V with ideal supplies at its M6 pins, at 30.2 mW. The SRAMs count as 1.8 mW per 256x64 and 1.0 mW per 256x32.
-- The top's sign-off run measured 1.60% (11.2 mV) with ideal supplies at its 42 M9 pin shapes of each net, at 250.9 mW, of which the eight banks take 241.7 mW (30.2 mW each, from the bank's own run). A bump map would move the feed points and raise the drop.
+- The top's sign-off run of release 1.1 measured 1.51% with ideal supplies at its M9 pin shapes, at 152.8 mW, of which the eight banks take 145.2 mW (18.1 mW each, from the bank's own run). A bump map would move the feed points and raise the drop.
 
 Scan
 ----

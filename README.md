@@ -41,7 +41,7 @@ SRAM timing, power and IR figures rest on the macros' typical-only views, with a
 
 - `careen_l1d:gatesim` is open with a `tool:` reason (`signoff/pending`). The command's gate simulation builds the top's netlist in Verilator, which does not pass the testbench's changes of `cfg_wdata` to the registers behind the AXI4-Lite register file's gates. The same flattened netlist and cell models pass in an event-driven simulator, `make gatesim-top` passes every run on both netlists, and the equivalence and RTL checks prove the netlists equal to the RTL. Release 1.0 met the same fault on the AXI address buses and routed them through module variables in its testbench, which is locked for this release.
 - The deck has judged one draw of 278 of the top's 1,387 windows on route-14 (the default), with no fault.
-- The top's drop was judged with ideal supplies at all 42 M9 pin shapes of each net, since no bump map is given.
+- The top's drop was judged with ideal supplies at all its M9 pin shapes (41 of VDD and 42 of VSS), since no bump map is given.
 - The top's outermost VSS rails and their vias up to M5 reach 9 to 23 nm past its north and south edges in the GDS. The abstract's obstructions are clipped to the outline and do not show them.
 - The hand-off SDC was checked in the layout tool's timer, which joins the two levels' SPEF across each bank's edge. Plain OpenSTA does not (`doc/integration.rst`).
 - Bank mutant 90 (the store-way compare of `evict_clear`) is caught by the bank-level testbench `l1d_bank_evict_tb`, which counts for the mutants check but not at a release, where the bank's own bench binds and the mutant survives.
