@@ -253,7 +253,7 @@ INJECT bank, bits and double      top     a write to INJECT that is taken, or ``
 AXI4-Lite read data               top     a read is accepted, or ``axi_rst_n`` low
 ================================= ======= ============================================================
 
-An entry's contents are its set, way, data and mask, under one gate, and its age has a gate of its own. The free entry is loaded for every store or scrub, since only its valid bit waits for the late decision, and a store also merges into an entry that a drain writes in the same cycle, which the write frees. Nothing reads an entry that is not valid, so neither shows. No gated register of the bank has a reset, so no bank gate takes ``rst_n``. A bank has 64 gates: six on the macros and 58 on 2,856 of its 3,799 flops.
+An entry's contents are its set, way, data and mask, under one gate, and its age has a gate of its own. The free entry is loaded for every store or scrub, since only its valid bit waits for the late decision, and a store also merges into an entry that a drain writes in the same cycle, which the write frees. Nothing reads an entry that is not valid, so neither shows. No gated register of the bank has a reset, so no bank gate takes ``rst_n``. A bank has 64 gates: six on the macros and 58 on 2,856 of its 3,799 flops. The top has 19 gates on 1,078 of its 2,955 flops: two under each bank and three in the register file.
 
 Hit, way, ECC flags, conflict, error events and every stage-valid bit are captured in every cycle and cleared in idle cycles, so no response or error event repeats from a held register. ``evict_error`` is among them at both levels. The AXI4-Lite handshake bits, the clear command and the INJECT arm level stay ungated as well, because each of them also falls on a ready or an acknowledge. The top's valid-bit array stays ungated, because gating groups of sets would gather its flops away from the north tap columns that they hang from.
 
