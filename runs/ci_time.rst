@@ -56,6 +56,11 @@ On the closure code
 
 A last run (ci-4) from a clean clone of commit ff6fce4, which adds the hand-off rules, their fault cases and the top's new layout stages, passed all 17 steps in 18.3 minutes (1,099 s). The mutant step set the time alone, and the second lane ended after about 8 minutes. A hand-off build ran beside it for its first three minutes.
 
+On release 1.1
+--------------
+
+A run (ci-5) from a clean clone of commit dc9e709 with an empty home folder passed all 17 steps in 12.3 minutes (741 s), the mutant step again setting the time (740 s). The bank release run of ``runs/release_1_1.rst`` ran beside it on four cores. Synthesis and the layout stages of that clone took seconds, since the same inputs had been built on this machine earlier in the day and the synthesis and layout tools kept their results. On a machine that has not built them, those steps take several minutes more, as in ci-4. The fault cases now include the gating benches' ten runs and the gate simulation of the top on a netlist with a gate tied shut, and the coverage and mutant steps run the two new benches.
+
 Not measured and still open
 ---------------------------
 
