@@ -49,7 +49,7 @@ four-state reset check, unknown bits            0                      0
 cells after synthesis, bank and top             20,083, 11,952         19,073, 11,792
 mutants caught, all and control, bank           100%, 95%              100%, 100%
 mutants caught, all and control, top            100%, 100%             100%, 100%
-deck, 278 windows (default draw)                0                      0
+deck faults, default draw (278 or 260 windows)  0                      0
 =============================================== ====================== ======================
 
 - The bank's control mutants reach 100% with the bank-level testbench, which catches mutant 90. At a release only the bank's own testbench binds, and there they stay at 95%.
@@ -59,5 +59,5 @@ deck, 278 windows (default draw)                0                      0
 What was not run
 ----------------
 
-- The deck judged the default draw of 278 of the top's 1,387 windows, and no other draw.
+- The deck judged the default draw of 260 of the top's 1,296 windows in the whole run, and a second draw (``--only drc --seed 7``, 31 minutes, signoff-19) on the same GDS found no fault either. The other windows were not judged.
 - The top's drop is with ideal supplies at all 42 M9 pin shapes of each net, and SRAM figures rest on typical-only views.

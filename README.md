@@ -35,12 +35,12 @@ All figures come from the clean-checkout `make signoff` of commit 753f080 (route
 | Gate-level simulation | every bench run passes on both netlists | bank: 24 of 24 in the sign-off check; top: 12 of 24 in the sign-off check (open, tool), 24 of 24 in `make gatesim-top` | sign-off gatesim; `make gatesim-top` |
 | Cells | about 20,000 a bank, 12,000 at the top | 19,073 a bank, 11,792 at the top after synthesis | sign-off size check |
 
-SRAM timing, power and IR figures rest on the macros' typical-only views, with a 10% derate at SS and FF, and are estimates. The locked limits give each level a `cells` figure of twice its estimate (40,000 a bank and 24,000 at the top). It is a planning ceiling for the size check, because synthesis settings alone move a count by half, and the table above compares the counts with the requirements' own estimates. The deck of the sign-off command judges 278 of the top's 1,387 windows in each draw, and a fault outside them would not be seen. runs/index.rst lists every run.
+SRAM timing, power and IR figures rest on the macros' typical-only views, with a 10% derate at SS and FF, and are estimates. The locked limits give each level a `cells` figure of twice its estimate (40,000 a bank and 24,000 at the top). It is a planning ceiling for the size check, because synthesis settings alone move a count by half, and the table above compares the counts with the requirements' own estimates. The deck of the sign-off command judges 260 of the top's 1,296 windows in each draw on route-14 (278 of 1,387 on the larger die of release 1.0), and a fault outside them would not be seen. runs/index.rst lists every run.
 
 ## Open items
 
 - `careen_l1d:gatesim` is open with a `tool:` reason (`signoff/pending`). The command's gate simulation builds the top's netlist in Verilator, which does not pass the testbench's changes of `cfg_wdata` to the registers behind the AXI4-Lite register file's gates. The same flattened netlist and cell models pass in an event-driven simulator, `make gatesim-top` passes every run on both netlists, and the equivalence and RTL checks prove the netlists equal to the RTL. Release 1.0 met the same fault on the AXI address buses and routed them through module variables in its testbench, which is locked for this release.
-- The deck has judged one draw of 278 of the top's 1,387 windows on route-14 (the default), with no fault.
+- The deck has judged two draws of 260 of the top's 1,296 windows on route-14 (the default and seed 7), both with no fault. The other windows were not judged.
 - The top's drop was judged with ideal supplies at all its M9 pin shapes (41 of VDD and 42 of VSS), since no bump map is given.
 - The top's outermost VSS rails and their vias up to M5 reach 9 to 23 nm past its north and south edges in the GDS. The abstract's obstructions are clipped to the outline and do not show them.
 - The hand-off SDC was checked in the layout tool's timer, which joins the two levels' SPEF across each bank's edge. Plain OpenSTA does not (`doc/integration.rst`).
