@@ -56,6 +56,18 @@ deck faults, default draw (278 or 260 windows)  0                      0
 - The top's power figure in its run is the block's: the eight banks at the bank's own run (18.146 mW each) and the top's own 7.588 mW of sequential, clock and combinational power.
 - The hold buffers rose from 10,891 to 15,046 and the SLVT share from 0.89% to 3.85%, both well under their bars (10% of cell area, 32% of cells). Where the new ones stand was not broken down.
 
+Release bars and hand-off
+-------------------------
+
+``runs/signoff.csv`` took the figures of both sign-off runs (commit dc9e709). A clean clone of dc9e709, whose code is that of 753f080, rebuilt both levels and ran ``make release``. The bank's run with the release bars passed, its record check comparing 18 figures with ``runs/signoff.csv`` (``runs/reports/l1d_bank_release_1_1.txt``):
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS l1d_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` on the runs of ``make signoff`` built every view of *Careen-L1D integration* in three minutes, with the top's abstract check finding no shape past the outline (supply shapes of 41 VDD and 42 VSS straps on M9) and the hand-off SDC giving flat timing's worst slacks within 0.6 ps in a fresh session.
+
 What was not run
 ----------------
 
