@@ -80,4 +80,6 @@ signoff-17                    l1d_bank   full sign-off    +87.3     0         +1
 signoff-18                    careen_l1d full sign-off    +169.2    0         +11.8 (FF)      \-        0      \-           release_1_1
 flat-9                        both       sign-off netlist +110.6    0         +11.8 (FF)      \-        \-     29,493.1     release_1_1
 signoff-19                    careen_l1d deck, seed 7     \-        \-        \-              \-        0      \-           release_1_1
+release-2                     l1d_bank   release bars     +87.3     0         +18.5 (FF)      0         0      3,332.2      release_1_1
+release-2                     careen_l1d release bars     +169.2    0         +11.8 (FF)      \-        0      \-           release_1_1
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================

@@ -66,6 +66,15 @@ Release bars and hand-off
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS l1d_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The top's run with the release bars passed every check but the gate simulation again, with the same 12 of 24 runs failing, and its record check passed too (``runs/reports/careen_l1d_release_1_1.txt``):
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL careen_l1d (not signed off): 29 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, faults
+
+At a release nothing may stand open, so the pending row does not carry the top, and release 1.1 is not signed off there.
+
 ``make handoff`` on the runs of ``make signoff`` built every view of *Careen-L1D integration* in three minutes, with the top's abstract check finding no shape past the outline (supply shapes of 41 VDD and 42 VSS straps on M9) and the hand-off SDC giving flat timing's worst slacks within 0.6 ps in a fresh session.
 
 What was not run
