@@ -3,7 +3,7 @@ Careen-L1D integration
 
 Careen-L1D is delivered as one hard block, ``careen_l1d``, of 718.848 x 179.550 um in ASAP7. It holds eight placed copies of the hardened bank ``l1d_bank`` (``u_bank0`` to ``u_bank7``) in one row between a north and a south strip. The load-store interface is on the north edge, the fill and eviction buses on the south edge, and AXI4-Lite and scan on the west edge. Signals route on M2 to M7 over the rails on M1, and M8 and M9 carry the supply mesh. The floorplan and clock tree are described in *Careen-L1D floorplan* and *Careen-L1D clock tree*, and the ports in *Careen-L1D interface*.
 
-Release 1.1 is ``make signoff`` from a clean checkout of commit 753f080 (route-14 at the top), which rebuilt both levels from the committed files and ran the sign-off command at each level, followed by the project's own checks (``runs/release_1_1.rst``, ``runs/reports/l1d_bank_signoff_1_1.txt``, ``runs/reports/careen_l1d_signoff_1_1.txt``). The bank gives ``SIGNOFF PASS``. The top passes every check but the command's gate simulation, which is open with a tool reason and for which ``make gatesim-top`` stands in, so the top is not signed off. Every figure below names its run. The static drop was judged with the top fed at all of its M9 pin shapes, since no bump map is given yet, and SRAM figures rest on typical-only views and are estimates.
+Release 1.1 is ``make signoff`` from a clean checkout of commit 3923766 (route-14 at the top), which rebuilt both levels from the committed files and ran the sign-off command at each level, followed by the project's own checks (``runs/release_1_1.rst``, ``runs/reports/l1d_bank_signoff_1_1.txt``, ``runs/reports/careen_l1d_signoff_1_1.txt``). The bank gives ``SIGNOFF PASS``. The top passes every check but the command's gate simulation, which is open with a tool reason and for which ``make gatesim-top`` stands in, so the top is not signed off. Every figure below names its run. The static drop was judged with the top fed at all of its M9 pin shapes, since no bump map is given yet, and SRAM figures rest on typical-only views and are estimates.
 
 Hand-over views
 ---------------
@@ -49,7 +49,7 @@ the same three
 Constraints for chip integration
 --------------------------------
 
-The project's constraints take their port delays from the mean clock arrival of the built tree through the sign-off command's SDC helper. The hand-off SDC replaces that reference by fixed delays. For each clock, the register whose arrival is nearest the mean is taken, and its late arrival serves input maximum and output minimum delays, its early arrival input minimum and output maximum. The values, from the sign-off netlists and parasitics of 753f080, are in ps.
+The project's constraints take their port delays from the mean clock arrival of the built tree through the sign-off command's SDC helper. The hand-off SDC replaces that reference by fixed delays. For each clock, the register whose arrival is nearest the mean is taken, and its late arrival serves input maximum and output minimum delays, its early arrival input minimum and output maximum. The values, from the sign-off netlists and parasitics of 3923766, are in ps.
 
 =========================== ================================================== =============== ===============
 Level and clock             Reference register                                 SS early / late FF early / late
@@ -112,7 +112,7 @@ Clock
 
 ``clk`` enters on M7 at the centre of the north edge (359.440, 179.515 um). From there a symmetric binary H-tree of BUFx16f_ASAP7_75t_L cells runs along one trunk row in the north strip on M6 and drops on M7 to the clock pin at the centre of each bank, which is 1.0 x 0.160 um on M6. Every branch from the pin to a bank passes the same four buffers and the same wire. Each bank builds its own tree from that pin. The top's own registers hang from north and south taps at each leaf, and its clock gates from gate taps beside them, behind delay buffers that bring each group's mean arrival to that of the banks' registers. ``axi_clk`` enters on the west edge, has a tree of its own, and is matched the same way. It is a synchronous half-rate clock from the same source, in phase with ``clk``.
 
-The insertion target is 595 ps and the skew target 100 ps, both over every register of ``clk`` at both levels. The figures below are from flat timing of both levels on the sign-off netlists and parasitics of 753f080 (``build/handoff/clock_report.txt``, a copy in ``runs/reports/careen_l1d_clock_report_1_1.txt``), in ps. The report also gives each kind of clock gate's clock pin and registers at both corners.
+The insertion target is 595 ps and the skew target 100 ps, both over every register of ``clk`` at both levels. The figures below are from flat timing of both levels on the sign-off netlists and parasitics of 3923766 (``build/handoff/clock_report.txt``, a copy in ``runs/reports/careen_l1d_clock_report_1_1.txt``), in ps. The report also gives each kind of clock gate's clock pin and registers at both corners.
 
 ========================================== ============== ============== ========
 Figure                                     SS             FF             Target

@@ -1,12 +1,12 @@
 Release 1.1
 ===========
 
-Release 1.1 adds clock gates to the macros and to the register groups that hold their value (``runs/rtl_freeze.rst``, ``runs/clock_gating.rst``), which bring the block from 250.92 to 152.76 mW on the workload (``runs/power_gating.rst``), and ends the top's M9 straps inside its outline. This record holds the clean-checkout runs of its code, commit 753f080.
+Release 1.1 adds clock gates to the macros and to the register groups that hold their value (``runs/rtl_freeze.rst``, ``runs/clock_gating.rst``), which bring the block from 250.92 to 152.76 mW on the workload (``runs/power_gating.rst``), and ends the top's M9 straps inside its outline. This record holds the clean-checkout runs of its code, commit 3923766. The clones were taken before the message of an earlier commit was reworded, which renamed 3923766 and 40c1df9 without changing their trees.
 
 Sign-off
 --------
 
-A clean clone of 753f080, placed where the lock check finds the locked limits, with an empty build folder, ran ``make signoff``. Both levels were rebuilt from the committed files (route-14 at the top), and the sign-off command ran whole at each level with ``--record``, the bank at four cores (16 minutes, signoff-17) and the top at two (94 minutes, signoff-18). Excerpts are in ``runs/reports/l1d_bank_signoff_1_1.txt`` and ``runs/reports/careen_l1d_signoff_1_1.txt``.
+A clean clone of 3923766, placed where the lock check finds the locked limits, with an empty build folder, ran ``make signoff``. Both levels were rebuilt from the committed files (route-14 at the top), and the sign-off command ran whole at each level with ``--record``, the bank at four cores (16 minutes, signoff-17) and the top at two (94 minutes, signoff-18). Excerpts are in ``runs/reports/l1d_bank_signoff_1_1.txt`` and ``runs/reports/careen_l1d_signoff_1_1.txt``.
 
 ::
 
@@ -59,7 +59,7 @@ deck faults, default draw (278 or 260 windows)  0                      0
 Release bars and hand-off
 -------------------------
 
-``runs/signoff.csv`` took the figures of both sign-off runs (commit dc9e709). A clean clone of dc9e709, whose code is that of 753f080, rebuilt both levels and ran ``make release``. The bank's run with the release bars passed, its record check comparing 18 figures with ``runs/signoff.csv`` (``runs/reports/l1d_bank_release_1_1.txt``):
+``runs/signoff.csv`` took the figures of both sign-off runs (commit 40c1df9). A clean clone of 40c1df9, whose code is that of 3923766, rebuilt both levels and ran ``make release``. The bank's run with the release bars passed, its record check comparing 18 figures with ``runs/signoff.csv`` (``runs/reports/l1d_bank_release_1_1.txt``):
 
 ::
 

@@ -4,11 +4,11 @@ Careen-L1D is the 64 KB, four-way, sum-addressed L1 data cache of one server cor
 
 ![Careen-L1D, routed](doc/images/careen_l1d_small.png)
 
-**Status: release 1.1 is not signed off at the top.** `make signoff` from a clean checkout of commit 753f080 rebuilt both levels and gave SIGNOFF PASS for the bank partition `l1d_bank` (28 passed) and SIGNOFF FAIL for the top `careen_l1d` (route-14), whose one failing check is the command's own gate simulation (`runs/release_1_1.rst`, `runs/reports/l1d_bank_signoff_1_1.txt`, `runs/reports/careen_l1d_signoff_1_1.txt`). Its simulator keeps stale data in the registers behind the AXI4-Lite register file's clock gates, where an event-driven simulator passes the same netlist and models, so the check stands in `signoff/pending` with a `tool:` reason and `make gatesim-top` stands in for it (every run passes on both netlists). Every other check passed at both levels, and the project's own checks passed on the same layouts. Release 1.0 (commit 9851da9) is signed off, and both its levels were rebuilt from the committed files of 604d12f, whose code is that of 9851da9, for the power runs of `runs/power_gating.rst`.
+**Status: release 1.1 is not signed off at the top.** `make signoff` from a clean checkout of commit 3923766 rebuilt both levels and gave SIGNOFF PASS for the bank partition `l1d_bank` (28 passed) and SIGNOFF FAIL for the top `careen_l1d` (route-14), whose one failing check is the command's own gate simulation (`runs/release_1_1.rst`, `runs/reports/l1d_bank_signoff_1_1.txt`, `runs/reports/careen_l1d_signoff_1_1.txt`). Its simulator keeps stale data in the registers behind the AXI4-Lite register file's clock gates, where an event-driven simulator passes the same netlist and models, so the check stands in `signoff/pending` with a `tool:` reason and `make gatesim-top` stands in for it (every run passes on both netlists). Every other check passed at both levels, and the project's own checks passed on the same layouts. Release 1.0 (commit 9851da9) is signed off, and both its levels were rebuilt from the committed files of 604d12f, whose code is that of 9851da9, for the power runs of `runs/power_gating.rst`.
 
 ## Targets and results
 
-All figures come from the clean-checkout `make signoff` of commit 753f080 (route-14) and `make checks` and `make gatesim-top` on its runs, unless the Run column names another run.
+All figures come from the clean-checkout `make signoff` of commit 3923766 (route-14) and `make checks` and `make gatesim-top` on its runs, unless the Run column names another run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -77,6 +77,6 @@ The project needs the `signoff` command, the ASAP7 kit in `$FLOW_HOME/platforms/
 
 ## Releases
 
-Release 1.1 is the code of commit 753f080. From a clean checkout of it, `make signoff` gave SIGNOFF PASS for the bank and failed the top on the command's gate simulation alone, which stands open with a `tool:` reason, and the project's own checks and `make gatesim-top` passed on the same runs. `make release` from a clean clone of dc9e709 (the same code, with the recorded figures) gave SIGNOFF PASS with the release bars for the bank and, at the top, the same single failure of the gate simulation (29 passed), which a release cannot leave open, and `make handoff` built every view of [doc/integration.rst](doc/integration.rst). Release 1.1 is therefore not signed off at the top (`runs/release_1_1.rst`). A clean-clone CI run (`make ci`) passes its 17 steps in 12.3 minutes (`runs/ci_time.rst`).
+Release 1.1 is the code of commit 3923766. From a clean checkout of it, `make signoff` gave SIGNOFF PASS for the bank and failed the top on the command's gate simulation alone, which stands open with a `tool:` reason, and the project's own checks and `make gatesim-top` passed on the same runs. `make release` from a clean clone of 40c1df9 (the same code, with the recorded figures) gave SIGNOFF PASS with the release bars for the bank and, at the top, the same single failure of the gate simulation (29 passed), which a release cannot leave open, and `make handoff` built every view of [doc/integration.rst](doc/integration.rst). Release 1.1 is therefore not signed off at the top (`runs/release_1_1.rst`). A clean-clone CI run (`make ci`) passes its 17 steps in 12.3 minutes (`runs/ci_time.rst`).
 
 Release 1.0 is commit 9851da9. From a clean checkout of it, `make release` gave SIGNOFF PASS with the release bars at both levels, and `make handoff` built every view (`runs/release.rst`, `runs/reports/l1d_bank_release.txt`, `runs/reports/careen_l1d_release.txt`). It still builds from its commit.
