@@ -32,19 +32,20 @@ if {$channel > $channel_limit + 1e-6} {
 set die_width [expr {$bank_count * $bank_pitch}]
 set south_height [snap_up $south_strip $row_height]
 set north_height [snap_up $north_strip $row_height]
-set die_height [expr {$south_height + $bank_height + $north_height}]
+set edge_margin [expr {$die_edge_rows * $row_height}]
+set die_height [expr {$south_height + $bank_height + $north_height + 2.0 * $edge_margin}]
 puts [format "top outline: die %.3f x %.3f um (%.3f:1), bank pitch %.3f um, channel %.3f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $bank_pitch $channel]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site $site
+  -core_area [list 0 $edge_margin $die_width [expr {$die_height - $edge_margin}]] -site $site
 source $tracks_script
 
 # BANK ROW
 set margin [snap_down [expr {$channel / 2.0}] $site_width]
 dict for {index inst} $banks {
   set x [expr {$index * $bank_pitch + $margin}]
-  place_macro -macro_name [$inst getName] -location [list $x $south_height] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$edge_margin + $south_height}]] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
 

@@ -17,14 +17,15 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 4.0}]
 # The south strip is shorter than one M6 pitch, so the VDD and VSS pair is
-# centred in it.
+# centred in it. Offsets count from the core's edge.
+set core_bottom [[[ord::get_db_block] getCoreArea] yMin]
 set south_height [expr {double([[[ord::get_db_block] getDieArea] yMax])}]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $bank_master} {
     set south_height [expr {min($south_height, double([[$inst getBBox] yMin]))}]
   }
 }
-set south_height [expr {$south_height / $dbu}]
+set south_height [expr {($south_height - $core_bottom) / $dbu}]
 set m6_offset [expr {$south_height / 2.0 - $m6_strap_pitch / 4.0}]
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset $m6_offset
 
@@ -76,10 +77,8 @@ puts [format "mesh offset %.3f um, straps %.3f um clear of the bank clock pins" 
 set m7_offset [expr {$m9_offset + ($m9_strap_width - $m7_strap_width) / 2.0}]
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m9_strap_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4.0}]
-# The M9 straps run to the die boundary. The core grid spans the core widened
-# by half a rail width, to cover the outermost rails, and the rows end on the
-# die's north and south edges, so M9 straps left untrimmed as pins ended 9 nm
-# past both.
+# The M9 straps are the supply pins, so they run on across the empty rows to
+# the die's north and south edges.
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_offset \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M5} -max_columns $rail_via_columns

@@ -12,7 +12,9 @@ set block [ord::get_db_block]
 set dbu [dbu_per_micron]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
-set die_height [expr {double([$die yMax]) / $dbu}]
+set core [$block getCoreArea]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
 lassign [site_size_um $site] site_width row_height
 
 # CLOCK SINKS
@@ -38,7 +40,7 @@ if {1 << $levels != $leaf_count} {
 
 # The strips lie north and south of the bank row.
 set north_edge 0.0
-set south_edge $die_height
+set south_edge $core_top
 set leaves {}
 foreach iterm $bank_pins {
   set box [$iterm getBBox]
@@ -79,8 +81,8 @@ if {abs($clock_x - [lindex $node_x(0) 0]) > $htree_tolerance} {
 }
 
 # The trunk row runs through the north strip.
-set trunk_y [expr {$north_edge + $htree_trunk_fraction * ($die_height - $north_edge)}]
-set south_y [expr {$south_edge / 2.0}]
+set trunk_y [expr {$north_edge + $htree_trunk_fraction * ($core_top - $north_edge)}]
+set south_y [expr {($core_bottom + $south_edge) / 2.0}]
 
 proc row_at {y} {
   set dbu [dbu_per_micron]

@@ -34,6 +34,11 @@ set bank_clock_pin clk
 # the short-edge margins plain, and a row short of its north and south edges.
 set bank_side_keepout [expr {$channel_limit / 2.0}]
 set bank_end_keepout 0.54
+# The core stops two rows short of the die's north and south edges, so that
+# the outermost rails, their vias and the end cells' wells lie inside the
+# outline. One row was enough for that, but its placement left an M2 edge a
+# track over the reserved capacity at global route.
+set die_edge_rows 2
 
 # PINS
 set pin_layer_ver M5
