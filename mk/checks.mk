@@ -36,9 +36,9 @@ SCAN_BANK_REPORT ?= $(LAYOUT_BANK_DIR)/scan_chains.txt
 SCAN_TOP_REPORT ?= $(LAYOUT_TOP_DIR)/scan_chains.txt
 FLAT_CORNERS ?= SS FF
 
-.PHONY: checks cell-mix cell-mix-synth cell-mix-floorplan cell-mix-layout strip-cuts check-faults bench-faults
+.PHONY: checks gds-outline cell-mix cell-mix-synth cell-mix-floorplan cell-mix-layout strip-cuts check-faults bench-faults
 
-checks: xcheck cell-mix scan-shift flat-timing gatesim-top
+checks: xcheck cell-mix scan-shift flat-timing gatesim-top gds-outline
 
 # CELL MIX
 cell_mix = python3 scripts/cell_mix.py $(addprefix --lef ,$(CHECKS_LEFS)) --out build/checks
@@ -60,6 +60,15 @@ cell-mix-layout:
 	$(cell_mix) $(LAYOUT_BANK_DEF) --name cell_mix_layout_bank
 	$(cell_mix) $(LAYOUT_TOP_DEF) --name cell_mix_layout_flat --partition l1d_bank=$(LAYOUT_BANK_DEF) \
 	  --max-slvt-pct $(SLVT_MAX_PCT) --max-hold-area-pct $(HOLD_AREA_MAX_PCT)
+
+# GDS OUTLINE
+# Every shape of the top's GDS, down to the cells' own layers, lies inside its
+# die.
+gds-outline: build/checks/gds_outline_top.txt
+
+build/checks/gds_outline_top.txt: scripts/check_gds_outline.py $(LAYOUT_TOP_DIR)/final.gds $(LAYOUT_TOP_DEF)
+	mkdir -p build/checks
+	python3 scripts/check_gds_outline.py --gds $(LAYOUT_TOP_DIR)/final.gds --def $(LAYOUT_TOP_DEF) --top careen_l1d --out $@
 
 # NORTH STRIP CUTS
 # Nets across vertical cuts of the top's north strip, by their source, from
@@ -113,6 +122,10 @@ check-faults: build/pnr/bank/14_final.stamp build/synth/careen_l1d/careen_l1d.v 
 	  python3 scripts/check_abstract.py --lef tests/cases/abstract_outside_outline.lef --def tests/cases/abstract_outside_outline.def \
 	  --netlist tests/cases/abstract_outside_outline.v --top careen_l1d --obstruction-layers M1 M2 M3 M4 M5 M6 M7 --supply-layer M9 \
 	  --out build/checks/faults/abstract_outline.txt
+	python3 tests/cases/gds_outside_outline.py build/checks/faults/gds_outside_outline.gds
+	$(expect_failure) "1 shapes past the outline, up to 9 nm past the south edge" -- \
+	  python3 scripts/check_gds_outline.py --gds build/checks/faults/gds_outside_outline.gds \
+	  --def tests/cases/gds_outside_outline.def --top careen_l1d --out build/checks/faults/gds_outline.txt
 	$(expect_failure) "is not proven equal" -- \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-handoff HANDOFF_EQUIV_NAME=faults_handoff_flat \
 	  HANDOFF_EQUIV_HIER=tests/cases/handoff_flat_hier.v HANDOFF_EQUIV_FLAT=tests/cases/handoff_flat_swapped_scan.v

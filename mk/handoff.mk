@@ -41,7 +41,7 @@ $(HANDOFF):
 	mkdir -p $@
 
 # LAYOUT
-$(HANDOFF)/careen_l1d.gds: build/pnr/top/final.gds | $(HANDOFF)
+$(HANDOFF)/careen_l1d.gds: build/pnr/top/final.gds build/checks/gds_outline_top.txt | $(HANDOFF)
 	cp $< $@
 
 $(HANDOFF)/l1d_bank.gds: build/pnr/bank/final.gds | $(HANDOFF)
