@@ -28,10 +28,11 @@ channel                              10 um            10.368 um                 
 short-edge margin                    5 um             5.184 um                        5.184 um
 north strip                          24 um            24.03 um (89 rows)              24.03 um (89 rows)
 south strip                          6 um             6.21 um (23 rows)               6.21 um (23 rows)
-die                                  688 x 172 um     725.760 x 180.900 um (4.012:1)  718.848 x 179.550 um (4.004:1)
+empty rows at the north and south    none             none                            2 at each edge (0.54 um)
+die                                  688 x 172 um     725.760 x 180.900 um (4.012:1)  718.848 x 180.630 um (3.980:1)
 ==================================== ================ =============================== ==============================
 
-The first synthesis has 20,083 cells in the bank, 3,795 of them registers. Both bank sides grew from the first estimate, and the die kept its 4:1 outline. The clock gates of release 1.1 replace enable multiplexers, so its bank has 19,073 cells and 3,799 registers, and the same rule gives a bank 1.1% narrower and 0.9% lower and a die 6.9 um narrower. A band under 4 um stops the floorplan, because it could not hold the port registers under the pin edges.
+The first synthesis has 20,083 cells in the bank, 3,795 of them registers. Both bank sides grew from the first estimate, and the die kept its 4:1 outline. The clock gates of release 1.1 replace enable multiplexers, so its bank has 19,073 cells and 3,799 registers, and the same rule gives a bank 1.1% narrower and 0.9% lower and a die 6.9 um narrower. A band under 4 um stops the floorplan, because it could not hold the port registers under the pin edges. The top's core stops two rows short of its north and south die edges (see Power grid), which makes the die 1.08 um taller than the quadratic gives and 0.5% short of 4:1.
 
 Bank
 ----
@@ -133,7 +134,7 @@ top M9           1.600   17.280    mesh and supply pins, four straps of each net
 - The top joins each bank from the bank's M6 pins to its own M7 straps, with V6 cuts at a pitch of 0.078 um, and M8 and M9 join at 0.114 um. Stacks straight from M6 to M9 left M7 pads 1.58 um wide, over M7's limit of 0.64 um on horizontal width (M7.W.2), and V6 cuts 34 nm apart (V6.S.1-2-3).
 - The top's grid keeps a halo of 0.5 um around every bank. Without it the strips' M6 straps stopped 0.064 um short of a bank's side edge and broke M6 spacing to the bank's own straps.
 - The grid generator also makes supply pins of the rail ends on the die edge. The bank's script removes them, which leaves its supply pins on M6 alone. The top's script makes each M9 strap one pin shape of its net, 41 for VDD and 42 for VSS with the mesh offset of release 1.1 (42 of each in release 1.0).
-- The top's M9 straps run from the south die edge to the north one and end on them. The generator widens the core by half a rail width to cover the outermost rails, and the rows end on the die's north and south edges, so straps left to it reached 9 nm past both edges in release 1.0. The outermost VSS rails and their vias up to M5 still reach 9 to 23 nm past those edges, which the abstract's clipped obstructions do not show.
+- The top's M9 straps run from the south die edge to the north one and end on them. In release 1.0 the rows ended on the die's north and south edges, so the outermost rails reached 9 nm past both, their vias and M5 pads up to 23 nm, and the end cells' own layers up to 22 nm. The top's core therefore stops two rows (0.54 um) short of those edges, and only the M9 straps and the pins cross the empty rows. One row was enough to hold every shape inside, but its placement left one M2 edge a track over the reserved capacity after the first global route (route-15a in ``runs/top_outline.rst``). The hand-off checks every shape of the top's GDS against the die (``make gds-outline``).
 - Each supply net passes the connectivity check at both levels.
 
 The static drop is shared as 1.0% in a bank and 2.0% at the top. The sign-off IR check on the current routed bank, fed at its own M6 pins, gave 0.28% on VDD and 0.29% on VSS (``build/signoff/l1d_bank/ir``). The top's run in the clean-checkout ``make signoff`` of route-14 read 1.51%, fed at every one of its M9 pin shapes, since no bump map is given yet (``runs/release_1_1.rst``). The bank's read 0.32% there.
