@@ -82,4 +82,12 @@ flat-9                        both       sign-off netlist +110.6    0         +1
 signoff-19                    careen_l1d deck, seed 7     \-        \-        \-              \-        0      \-           release_1_1
 release-2                     l1d_bank   release bars     +87.3     0         +18.5 (FF)      0         0      3,332.2      release_1_1
 release-2                     careen_l1d release bars     +169.2    0         +11.8 (FF)      \-        0      \-           release_1_1
+route-15a one edge row        careen_l1d GDS              +68.8     0         +14.6           1 (0)     0      \-           top_outline
+route-15                      careen_l1d GDS              +86.7     0         +13.8           0 (0)     0      \-           top_outline
+signoff-20                    careen_l1d gatesim only     \-        \-        \-              \-        \-     \-           top_outline
+signoff-21                    careen_l1d layout, timing   +105.2    0         +13.0 (FF)      \-        0      \-           top_outline
+flat-10                       both       route-15 netlist +87.7     0         +13.0 (FF)      \-        \-     \-           top_outline
+signoff-22                    l1d_bank   full sign-off    +87.3     0         +18.5 (FF)      0         0      3,332.2      release_1_1
+signoff-23                    careen_l1d full sign-off    +105.2    0         +13.0 (FF)      \-        0      \-           release_1_1
+flat-11                       both       sign-off netlist +87.7     0         +13.0 (FF)      \-        \-     29,489.2     release_1_1
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================
