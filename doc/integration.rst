@@ -1,9 +1,9 @@
 Careen-L1D integration
 ======================
 
-Careen-L1D is delivered as one hard block, ``careen_l1d``, of 718.848 x 179.550 um in ASAP7. It holds eight placed copies of the hardened bank ``l1d_bank`` (``u_bank0`` to ``u_bank7``) in one row between a north and a south strip. The load-store interface is on the north edge, the fill and eviction buses on the south edge, and AXI4-Lite and scan on the west edge. Signals route on M2 to M7 over the rails on M1, and M8 and M9 carry the supply mesh. The floorplan and clock tree are described in *Careen-L1D floorplan* and *Careen-L1D clock tree*, and the ports in *Careen-L1D interface*.
+Careen-L1D is delivered as one hard block, ``careen_l1d``, of 718.848 x 180.630 um in ASAP7. It holds eight placed copies of the hardened bank ``l1d_bank`` (``u_bank0`` to ``u_bank7``) in one row between a north and a south strip. The load-store interface is on the north edge, the fill and eviction buses on the south edge, and AXI4-Lite and scan on the west edge. Signals route on M2 to M7 over the rails on M1, and M8 and M9 carry the supply mesh. The floorplan and clock tree are described in *Careen-L1D floorplan* and *Careen-L1D clock tree*, and the ports in *Careen-L1D interface*.
 
-Release 1.1 is ``make signoff`` from a clean checkout of commit 3923766 (route-14 at the top), which rebuilt both levels from the committed files and ran the sign-off command at each level, followed by the project's own checks (``runs/release_1_1.rst``, ``runs/reports/l1d_bank_signoff_1_1.txt``, ``runs/reports/careen_l1d_signoff_1_1.txt``). The bank gives ``SIGNOFF PASS``. The top passes every check but the command's gate simulation, which is open with a tool reason and for which ``make gatesim-top`` stands in, so the top is not signed off. Every figure below names its run. The static drop was judged with the top fed at all of its M9 pin shapes, since no bump map is given yet, and SRAM figures rest on typical-only views and are estimates.
+Release 1.1 is ``make signoff`` from a clean checkout of commit 7213a64 (route-15 at the top), which rebuilt both levels from the committed files and ran the sign-off command at each level, followed by the project's own checks (``runs/release_1_1.rst``, ``runs/reports/l1d_bank_signoff_1_1_route15.txt``, ``runs/reports/careen_l1d_signoff_1_1_route15.txt``). The bank gives ``SIGNOFF PASS``. The top passes every check but the command's gate simulation, which is open with a tool reason and for which ``make gatesim-top`` stands in, so the top is not signed off. Every figure below names its run. The static drop was judged with the top fed at all of its M9 pin shapes, since no bump map is given yet, and SRAM figures rest on typical-only views and are estimates.
 
 Hand-over views
 ---------------
@@ -41,7 +41,7 @@ the same three
 =================================== ==========================================================================================
 
 - The SRAM macros have no GDS in the kit. They are empty cells in both GDS files, and must be taken as black boxes by their LEF.
-- The top's abstract blocks M8 too, since it carries the supply mesh. Its M9 straps run from the south die edge to the north one and end on them. The hand-off checks that every pin and obstruction of the abstract lies within the outline. In the GDS, the outermost VSS rails and their vias up to M5 reach 9 to 23 nm past the north and south edges (*Careen-L1D floorplan*, section Power grid).
+- The top's abstract blocks M8 too, since it carries the supply mesh. Its M9 straps run from the south die edge to the north one and end on them. The hand-off checks that every pin and obstruction of the abstract, and every shape of the GDS down to the cells' own layers, lies within the outline. The core stops two rows short of the north and south edges, which only the M9 straps and the pins cross (*Careen-L1D floorplan*, section Power grid). The bank's own GDS reaches up to 23 nm past its north and south edges, into the top's keep-out at each bank end.
 - The timing models are written one corner to a session from constraints without ``set_driving_cell``, so the fast model keeps the fast clock-to-output and the inputs see an ideal edge. The top's models time the layout's own extraction, while the SPEF files are those of the sign-off run, which reads about 8% less wire capacitance.
 - The flat netlist is proven equal to the hierarchical one by the equivalence checker (``make equiv-handoff``), with the scan ports on both sides and ``scan_en`` free, so the chains are compared too. Both are written from the sign-off run's netlists.
 - The SPEF of both levels come from the sign-off run's extraction, which serves SS and FF alike, so the two corners' files are the same. Flat timing reads the bank's file once under each instance path (``read_spef -path``).
@@ -49,13 +49,13 @@ the same three
 Constraints for chip integration
 --------------------------------
 
-The project's constraints take their port delays from the mean clock arrival of the built tree through the sign-off command's SDC helper. The hand-off SDC replaces that reference by fixed delays. For each clock, the register whose arrival is nearest the mean is taken, and its late arrival serves input maximum and output minimum delays, its early arrival input minimum and output maximum. The values, from the sign-off netlists and parasitics of 3923766, are in ps.
+The project's constraints take their port delays from the mean clock arrival of the built tree through the sign-off command's SDC helper. The hand-off SDC replaces that reference by fixed delays. For each clock, the register whose arrival is nearest the mean is taken, and its late arrival serves input maximum and output minimum delays, its early arrival input minimum and output maximum. The values, from the sign-off netlists and parasitics of 7213a64, are in ps.
 
 =========================== ================================================== =============== ===============
 Level and clock             Reference register                                 SS early / late FF early / late
 =========================== ================================================== =============== ===============
-``careen_l1d``, ``clk``     ``u_bank6/u_merge_buffer.g_entry[11].mask_q[7]``   343.8 / 401.8   222.3 / 258.2
-``careen_l1d``, ``axi_clk`` ``u_config.inject_bit_a[1]``                       362.6 / 416.4   208.9 / 237.6
+``careen_l1d``, ``clk``     ``u_bank3/g_forward[0].data_q[40]``                336.5 / 394.6   216.7 / 252.3
+``careen_l1d``, ``axi_clk`` ``u_config.inject_bit_b[5]``                       366.4 / 420.4   210.5 / 239.2
 ``l1d_bank``, ``clk``       ``ld0_set_q[4]``                                   140.9 / 166.5   84.4 / 98.4
 =========================== ================================================== =============== ===============
 
@@ -64,10 +64,10 @@ A fresh timer session without the helper, on the hand-off netlists and SPEF, rea
 ====== ====== =============== ============ ============== ===========
 Mode   Corner Setup, hand-off Setup, flat  Hold, hand-off Hold, flat
 ====== ====== =============== ============ ============== ===========
-func   SS     111.17          110.6        29.51          29.5
-func   FF     223.45          223.7        11.82          11.8
-shift  SS     7,726.84        7,726.8      29.51          29.5
-shift  FF     7,847.47        7,847.5      11.82          11.8
+func   SS     87.44           87.7         36.68          36.7
+func   FF     215.59          216.1        13.00          13.0
+shift  SS     7,743.18        7,743.2      36.68          36.7
+shift  FF     7,849.76        7,849.8      13.00          13.0
 ====== ====== =============== ============ ============== ===========
 
 Slacks are in ps. The flat figures are those of ``make checks`` in the same ``make signoff``.
@@ -110,21 +110,21 @@ Cells and nets are derated by 5% either way at both levels, and the SRAMs by 10%
 Clock
 -----
 
-``clk`` enters on M7 at the centre of the north edge (359.440, 179.515 um). From there a symmetric binary H-tree of BUFx16f_ASAP7_75t_L cells runs along one trunk row in the north strip on M6 and drops on M7 to the clock pin at the centre of each bank, which is 1.0 x 0.160 um on M6. Every branch from the pin to a bank passes the same four buffers and the same wire. Each bank builds its own tree from that pin. The top's own registers hang from north and south taps at each leaf, and its clock gates from gate taps beside them, behind delay buffers that bring each group's mean arrival to that of the banks' registers. ``axi_clk`` enters on the west edge, has a tree of its own, and is matched the same way. It is a synchronous half-rate clock from the same source, in phase with ``clk``.
+``clk`` enters on M7 at the centre of the north edge (359.440, 180.595 um). From there a symmetric binary H-tree of BUFx16f_ASAP7_75t_L cells runs along one trunk row in the north strip on M6 and drops on M7 to the clock pin at the centre of each bank, which is 1.0 x 0.160 um on M6. Every branch from the pin to a bank passes the same four buffers and the same wire. Each bank builds its own tree from that pin. The top's own registers hang from north and south taps at each leaf, and its clock gates from gate taps beside them, behind delay buffers that bring each group's mean arrival to that of the banks' registers. ``axi_clk`` enters on the west edge, has a tree of its own, and is matched the same way. It is a synchronous half-rate clock from the same source, in phase with ``clk``.
 
-The insertion target is 595 ps and the skew target 100 ps, both over every register of ``clk`` at both levels. The figures below are from flat timing of both levels on the sign-off netlists and parasitics of 3923766 (``build/handoff/clock_report.txt``, a copy in ``runs/reports/careen_l1d_clock_report_1_1.txt``), in ps. The report also gives each kind of clock gate's clock pin and registers at both corners.
+The insertion target is 595 ps and the skew target 100 ps, both over every register of ``clk`` at both levels. The figures below are from flat timing of both levels on the sign-off netlists and parasitics of 7213a64 (``build/handoff/clock_report.txt``, a copy in ``runs/reports/careen_l1d_clock_report_1_1.txt``), in ps. The report also gives each kind of clock gate's clock pin and registers at both corners.
 
 ========================================== ============== ============== ========
 Figure                                     SS             FF             Target
 ========================================== ============== ============== ========
-arrival at the bank clock pins, late       221.7-241.7    146.1-163.9
-insertion, latest register of ``clk``      421.7          271.4          595
-skew, registers of ``clk``, both levels    39.7           31.3           100
+arrival at the bank clock pins, late       217.0-232.3    142.5-155.5
+insertion, latest register of ``clk``      412.2          264.8          595
+skew, registers of ``clk``, both levels    35.0           25.8           100
 skew within each bank                      17.8           15.7
-skew of the top's ``clk`` registers        36.0           30.6
-skew of the ``axi_clk`` registers          32.4           22.1
-worst hold, top to bank                    +136.5         +58.6
-worst hold, bank to top                    +97.8          +39.4
+skew of the top's ``clk`` registers        30.8           25.8
+skew of the ``axi_clk`` registers          31.6           22.1
+worst hold, top to bank                    +143.6         +59.8
+worst hold, bank to top                    +100.2         +38.9
 ========================================== ============== ============== ========
 
 The clock report gives the worst hold across the boundary for each bank and direction. The top's layout stage reports its own view of the taps in ``build/pnr/top/reports/13_taps.rpt``, from the router's extraction and the banks' Liberty arcs.
@@ -135,8 +135,8 @@ Power
 - Supply pins are ``VDD`` and ``VSS`` on M9 at the top (41 pin shapes of VDD and 42 of VSS), the straps of a 1.6 um mesh at a 17.28 um pitch. M8 carries the second layer of the mesh, 1.6 um wide at a 21.6 um pitch. The mesh is meant to be fed from bumps on M9.
 - Each bank has its supply pins on M6 (51 shapes per net), and the top reaches them by V6 to V8 stacks from its M9 straps.
 - The static IR drop is shared out as 1.0% in a bank and 2.0% at the top (``signoff/l1d_bank.limits.toml``, ``signoff/careen_l1d.limits.toml``), since the drops of the two levels add.
-- The bank's sign-off run measured 0.29% of 0.70 V with ideal supplies at its M6 pins, at 30.2 mW. The SRAMs count as 1.8 mW per 256x64 and 1.0 mW per 256x32.
-- The top's sign-off run of release 1.1 measured 1.51% with ideal supplies at its M9 pin shapes, at 152.8 mW, of which the eight banks take 145.2 mW (18.1 mW each, from the bank's own run). A bump map would move the feed points and raise the drop.
+- The bank's sign-off run of release 1.1 measured 0.32% of 0.70 V with ideal supplies at its M6 pins, at 18.1 mW. The SRAMs count as 1.8 mW per 256x64 and 1.0 mW per 256x32.
+- The top's sign-off run of release 1.1 (route-15) measured 1.20% with ideal supplies at its M9 pin shapes, at 152.5 mW, of which the eight banks take 145.2 mW (18.1 mW each, from the bank's own run). A bump map would move the feed points and raise the drop.
 
 Scan
 ----
@@ -146,14 +146,14 @@ There are ten chains, all shifted with ``scan_en`` high and both clocks at 100 M
 ======== ===================================== =========== ======
 Chain    Through                               Clock       Flops
 ======== ===================================== =========== ======
-0 to 7   ``u_bank0`` to ``u_bank7``            clk         3,795
+0 to 7   ``u_bank0`` to ``u_bank7``            clk         3,799
 8        top registers                         clk         2,896
 9        top registers                         axi_clk     59
 ======== ===================================== =========== ======
 
 - Every register is an SDFH scan flop, which gives QN = not SI in shift. Each chain stage inverts, so a bit shifted through n flops comes out inverted n times.
 - The chain order of each level is among the hand-over files (``careen_l1d_scan_chains.txt``, ``l1d_bank_scan_chains.txt``).
-- The scan shift simulation (``make scan-shift``, part of ``make checks``) shifted every chain on the sign-off netlists of both levels, over 3,859 cycles, with no mismatch.
+- The scan shift simulation (``make scan-shift``, part of ``make checks``) shifted every chain on the sign-off netlists of both levels, over 3,863 cycles, with no mismatch.
 
 What is estimated
 -----------------

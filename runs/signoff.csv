@@ -3,18 +3,18 @@ careen_l1d,bench_cycles,4307
 careen_l1d,bench_load_rate,2
 careen_l1d,bench_single_bank_store_rate,0.496
 careen_l1d,bench_store_rate,1
-careen_l1d,cell_area_um2,2835.49
+careen_l1d,cell_area_um2,2831.55
 careen_l1d,core_area_um2,129069
-careen_l1d,die_area_um2,129069
+careen_l1d,die_area_um2,129846
 careen_l1d,excepted_endpoints,0
 careen_l1d,exceptions,2
-careen_l1d,hold_slack_ns,0.011806
+careen_l1d,hold_slack_ns,0.013014
 careen_l1d,period_ns,1.25
-careen_l1d,power_mw,152.756
-careen_l1d,setup_slack_ns,0.169169
+careen_l1d,power_mw,152.529
+careen_l1d,setup_slack_ns,0.105228
 careen_l1d,synth_cells,11792
 careen_l1d,timed_endpoints,17290
-careen_l1d,wire_length_um,460885
+careen_l1d,wire_length_um,460828
 l1d_bank,bench_cycles,4307
 l1d_bank,bench_load_rate,2
 l1d_bank,bench_single_bank_store_rate,0.496
