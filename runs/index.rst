@@ -90,4 +90,6 @@ flat-10                       both       route-15 netlist +87.7     0         +1
 signoff-22                    l1d_bank   full sign-off    +87.3     0         +18.5 (FF)      0         0      3,332.2      release_1_1
 signoff-23                    careen_l1d full sign-off    +105.2    0         +13.0 (FF)      \-        0      \-           release_1_1
 flat-11                       both       sign-off netlist +87.7     0         +13.0 (FF)      \-        \-     29,489.2     release_1_1
+release-3                     l1d_bank   release bars     +87.3     0         +18.5 (FF)      0         0      3,332.2      release_1_1
+release-3                     careen_l1d release bars     +105.2    0         +13.0 (FF)      \-        0      \-           release_1_1
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================

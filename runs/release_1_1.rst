@@ -120,3 +120,29 @@ deck faults, default draw                       0 (260 windows)        0 (274 of
 =============================================== ====================== ======================
 
 ``runs/signoff.csv`` took the figures of both runs. ``make handoff`` on the same runs built every view in under three minutes, with the GDS check finding no shape past the die and the hand-off SDC giving flat timing's worst slacks within 0.6 ps in a fresh session.
+
+Second cut: release bars
+------------------------
+
+In the same clone, after the hand-off, ``make release`` ran the release bars on the same layouts (97 minutes). The bank passed, its record check comparing 18 figures with the ``runs/signoff.csv`` that ``make signoff`` had just written, which is the file committed in a21b832 (``runs/reports/l1d_bank_release_1_1_route15.txt``):
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS l1d_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top passed every check but the gate simulation, with the same 12 of 24 runs failing, and its record check passed too (``runs/reports/careen_l1d_release_1_1_route15.txt``):
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL careen_l1d (not signed off): 29 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.1 is therefore still not signed off at the top, for the one reason of the first cut.
+
+Second cut: what was not run
+----------------------------
+
+- The deck judged the default draw of 274 of the top's 1,368 windows in each whole run. No second draw was run on route-15.
+- The bank's own GDS still reaches up to 23 nm past its north and south edges, inside the top's keep-out at each bank end (``runs/top_outline.rst``).
+- The top's drop is with ideal supplies at its 41 VDD and 42 VSS M9 pin shapes, and SRAM figures rest on typical-only views.
