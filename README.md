@@ -78,6 +78,6 @@ The project needs the `signoff` command, the ASAP7 kit in `$FLOW_HOME/platforms/
 
 ## Releases
 
-Release 1.1 is the code of commit 7213a64, which replaces a first cut at 3923766 whose top GDS reached up to 23 nm past the die's north and south edges. From a clean checkout of 7213a64, `make signoff` gave SIGNOFF PASS for the bank and SIGNOFF OPEN for the top, whose one open check is the command's gate simulation with its `tool:` reason, and the project's own checks passed on the same runs. `make handoff` then built every view of [doc/integration.rst](doc/integration.rst), and `make release` in the same checkout gave SIGNOFF PASS with the release bars for the bank and, at the top, the same single failure of the gate simulation (29 passed), which a release cannot leave open. Release 1.1 is therefore not signed off at the top (`runs/release_1_1.rst`). The first cut's runs are recorded there too. A clean-clone CI run (`make ci`) passed its 17 steps in 12.3 minutes on the first cut (`runs/ci_time.rst`).
+Release 1.1 is the code of commit 7213a64, which replaces a first cut at 3923766 whose top GDS reached up to 23 nm past the die's north and south edges. From a clean checkout of 7213a64, `make signoff` gave SIGNOFF PASS for the bank and SIGNOFF OPEN for the top, whose one open check is the command's gate simulation with its `tool:` reason, and the project's own checks passed on the same runs. `make handoff` then built every view of [doc/integration.rst](doc/integration.rst), and `make release` in the same checkout gave SIGNOFF PASS with the release bars for the bank and, at the top, the same single failure of the gate simulation (29 passed), which a release cannot leave open. Release 1.1 is therefore not signed off at the top (`runs/release_1_1.rst`). The first cut's runs are recorded there too. A clean-clone CI run (`make ci`) of a21b832 passed its 17 steps in 10.5 minutes (ci-6, `runs/ci_time.rst`).
 
 Release 1.0 is commit 9851da9. From a clean checkout of it, `make release` gave SIGNOFF PASS with the release bars at both levels, and `make handoff` built every view (`runs/release.rst`, `runs/reports/l1d_bank_release.txt`, `runs/reports/careen_l1d_release.txt`). It still builds from its commit.
