@@ -61,7 +61,7 @@ On release 1.1
 
 A run (ci-5) from a clean clone of commit 40c1df9 with an empty home folder passed all 17 steps in 12.3 minutes (741 s), the mutant step again setting the time (740 s). The bank release run of ``runs/release_1_1.rst`` ran beside it on four cores. Synthesis and placement were far quicker than in ci-4 (``synth-bank`` 12 s, ``place-top`` 96 s), on inputs that this machine had built earlier in the day. We did not find out why, so a fresh machine may well take the minutes of ci-4 there. The fault cases now include the gating benches' ten runs and the gate simulation of the top on a netlist with a gate tied shut, and the coverage and mutant steps run the two new benches.
 
-A run (ci-6) from a clean clone of commit a21b832, the second cut of release 1.1 with the GDS outline check's fault case, with an empty home folder and nothing else running, passed all 17 steps in 10.5 minutes (629 s of steps; the mutant step 628 s).
+A run (ci-6) from a clean clone of commit a21b832, the second cut of release 1.1 with the GDS outline check's fault case, with an empty home folder and nothing else running, passed all 17 steps in 10.5 minutes (629 s, the mutant step 628 s of them).
 
 Not measured and still open
 ---------------------------
