@@ -62,9 +62,13 @@ cell-mix-layout:
 	  --max-slvt-pct $(SLVT_MAX_PCT) --max-hold-area-pct $(HOLD_AREA_MAX_PCT)
 
 # GDS OUTLINE
-# Every shape of the top's GDS, down to the cells' own layers, lies inside its
-# die.
-gds-outline: build/checks/gds_outline_top.txt
+# Every shape of each level's GDS, down to the cells' own layers, lies inside
+# its die.
+gds-outline: build/checks/gds_outline_bank.txt build/checks/gds_outline_top.txt
+
+build/checks/gds_outline_bank.txt: scripts/check_gds_outline.py $(LAYOUT_BANK_DIR)/final.gds $(LAYOUT_BANK_DEF)
+	mkdir -p build/checks
+	python3 scripts/check_gds_outline.py --gds $(LAYOUT_BANK_DIR)/final.gds --def $(LAYOUT_BANK_DEF) --top l1d_bank --out $@
 
 build/checks/gds_outline_top.txt: scripts/check_gds_outline.py $(LAYOUT_TOP_DIR)/final.gds $(LAYOUT_TOP_DEF)
 	mkdir -p build/checks
@@ -122,10 +126,14 @@ check-faults: build/pnr/bank/14_final.stamp build/synth/careen_l1d/careen_l1d.v 
 	  python3 scripts/check_abstract.py --lef tests/cases/abstract_outside_outline.lef --def tests/cases/abstract_outside_outline.def \
 	  --netlist tests/cases/abstract_outside_outline.v --top careen_l1d --obstruction-layers M1 M2 M3 M4 M5 M6 M7 --supply-layer M9 \
 	  --out build/checks/faults/abstract_outline.txt
-	python3 tests/cases/gds_outside_outline.py build/checks/faults/gds_outside_outline.gds
+	python3 tests/cases/gds_outside_outline.py build/checks/faults/gds_outside_outline.gds careen_l1d south
 	$(expect_failure) "1 shapes past the outline, up to 9 nm past the south edge" -- \
 	  python3 scripts/check_gds_outline.py --gds build/checks/faults/gds_outside_outline.gds \
 	  --def tests/cases/gds_outside_outline.def --top careen_l1d --out build/checks/faults/gds_outline.txt
+	python3 tests/cases/gds_outside_outline.py build/checks/faults/bank_gds_outside_outline.gds l1d_bank north
+	$(expect_failure) "1 shapes past the outline, up to 9 nm past the north edge" -- \
+	  python3 scripts/check_gds_outline.py --gds build/checks/faults/bank_gds_outside_outline.gds \
+	  --def tests/cases/bank_gds_outside_outline.def --top l1d_bank --out build/checks/faults/bank_gds_outline.txt
 	$(expect_failure) "is not proven equal" -- \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-handoff HANDOFF_EQUIV_NAME=faults_handoff_flat \
 	  HANDOFF_EQUIV_HIER=tests/cases/handoff_flat_hier.v HANDOFF_EQUIV_FLAT=tests/cases/handoff_flat_swapped_scan.v

@@ -44,7 +44,7 @@ $(HANDOFF):
 $(HANDOFF)/careen_l1d.gds: build/pnr/top/final.gds build/checks/gds_outline_top.txt | $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/l1d_bank.gds: build/pnr/bank/final.gds | $(HANDOFF)
+$(HANDOFF)/l1d_bank.gds: build/pnr/bank/final.gds build/checks/gds_outline_bank.txt | $(HANDOFF)
 	cp $< $@
 
 # ABSTRACTS

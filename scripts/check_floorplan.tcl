@@ -130,9 +130,34 @@ proc floorplan_utilization {def_file} {
     }
     set used [expr {$used + double([$cell getWidth]) * [$cell getHeight]}]
   }
-  if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x0 y0 x1 y1]} {
-    error "no DIEAREA in $def_file"
+  # Utilization is taken over the core, the box of the rows, which stops
+  # short of the die's north and south edges.
+  set rows [regexp -all -inline {ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)} $text]
+  if {[llength $rows] == 0} {
+    error "no ROW statements in $def_file"
   }
+  set core {}
+  foreach {- site_name x y count_x count_y step_x step_y} $rows {
+    set site NULL
+    foreach lib [$db getLibs] {
+      set site [$lib findSite $site_name]
+      if {$site ne "NULL"} {
+        break
+      }
+    }
+    if {$site eq "NULL"} {
+      error "unknown site $site_name"
+    }
+    set x1 [expr {$x + ($count_x - 1) * $step_x + [$site getWidth]}]
+    set y1 [expr {$y + ($count_y - 1) * $step_y + [$site getHeight]}]
+    if {$core eq ""} {
+      set core [list $x $y $x1 $y1]
+    } else {
+      lassign $core cx0 cy0 cx1 cy1
+      set core [list [expr {min($cx0, $x)}] [expr {min($cy0, $y)}] [expr {max($cx1, $x1)}] [expr {max($cy1, $y1)}]]
+    }
+  }
+  lassign $core x0 y0 x1 y1
   return [expr {$used / (double($x1 - $x0) * ($y1 - $y0))}]
 }
 

@@ -9,9 +9,6 @@ write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog -remove_cells [get_lib_cells $filler_masters] $out_dir/final.v
 write_abstract_lef -bloat_occupied_layers $out_dir/${design}.lef
-set die [[ord::get_db_block] getDieArea]
-set dbu [dbu_per_micron]
-clip_lef_obstructions $out_dir/${design}.lef [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]
 
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -6,6 +6,15 @@ set bank_count 8
 set north_strip 24.0
 set south_strip 6.0
 
+# EDGE ROWS
+# Both levels stop their rows short of the die's north and south edges, so
+# that the outermost rails, their vias and the end cells' wells lie inside
+# the outline. One row is enough for that, but at the top its placement left
+# an M2 edge a track over the reserved capacity, and with two in the bank
+# too the die keeps its 4:1 outline.
+set bank_edge_rows 2
+set top_edge_rows 2
+
 # CHANNELS
 # Banks sit on a pitch of a die width over eight, with half a channel at each
 # short edge.

@@ -562,39 +562,6 @@ proc changed_nets {before after} {
   return $found
 }
 
-# Clips every obstruction rectangle of an abstract LEF to the block's
-# outline, because the bloated obstructions reach 0.023 um past the edge and
-# cover the edge pins, which the top then cannot reach.
-proc clip_lef_obstructions {lef_file width height} {
-  set in [open $lef_file r]
-  set lines [split [read $in] "\n"]
-  close $in
-  set inside_obstruction 0
-  set clipped 0
-  set out_lines {}
-  foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set inside_obstruction 1
-    } elseif {$inside_obstruction && [regexp {^\s*END\s*$} $line]} {
-      set inside_obstruction 0
-    } elseif {$inside_obstruction && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$} $line -> head x1 y1 x2 y2 tail]} {
-      set box [list [expr {max(0.0, $x1)}] [expr {max(0.0, $y1)}] [expr {min($width, $x2)}] [expr {min($height, $y2)}]]
-      if {$box ne [list $x1 $y1 $x2 $y2]} {
-        incr clipped
-      }
-      set line "$head[format {%.3f %.3f %.3f %.3f} {*}$box]$tail"
-    }
-    lappend out_lines $line
-  }
-  if {$inside_obstruction} {
-    error "clip_lef_obstructions: $lef_file ends inside an OBS section"
-  }
-  set out [open $lef_file w]
-  puts -nonewline $out [join $out_lines "\n"]
-  close $out
-  puts "clip_lef_obstructions: $clipped rectangles clipped to $width x $height um"
-}
-
 # GATED CLOCKS
 # Clock gate cells by their gated clock output.
 proc is_clock_gate {master} {

@@ -3,13 +3,9 @@ source [file join [file dirname [info script]] settings.tcl]
 read_db $out_dir/final.odb
 
 # ABSTRACT
-# Every layer that holds a shape is blocked across the die, and the blocks
-# are clipped to the outline, as for the bank.
+# Every layer that holds a shape is blocked across the die.
 set lef_file $out_dir/$design.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
-set die [[ord::get_db_block] getDieArea]
-set dbu [dbu_per_micron]
-clip_lef_obstructions $lef_file [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]
 
 # M9 holds the supply pins alone, so its blockage is taken out and the
 # space between the straps stays open to the chip's grid.

@@ -32,7 +32,7 @@ if {$channel > $channel_limit + 1e-6} {
 set die_width [expr {$bank_count * $bank_pitch}]
 set south_height [snap_up $south_strip $row_height]
 set north_height [snap_up $north_strip $row_height]
-set edge_margin [expr {$die_edge_rows * $row_height}]
+set edge_margin [expr {$top_edge_rows * $row_height}]
 set die_height [expr {$south_height + $bank_height + $north_height + 2.0 * $edge_margin}]
 puts [format "top outline: die %.3f x %.3f um (%.3f:1), bank pitch %.3f um, channel %.3f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $bank_pitch $channel]

@@ -31,14 +31,12 @@ set bank_clock_pin clk
 
 # FLOORPLAN
 # Rows stop this far from a bank's side edges, which leaves the channels and
-# the short-edge margins plain, and a row short of its north and south edges.
+# the short-edge margins plain. At its north and south edges they stop two
+# rows short, as the top's rows do at the die's edges, because the rails,
+# rail vias and end cells of a row reach up to 23 nm past it and would
+# otherwise lie over the bank's outline.
 set bank_side_keepout [expr {$channel_limit / 2.0}]
 set bank_end_keepout 0.54
-# The core stops two rows short of the die's north and south edges, so that
-# the outermost rails, their vias and the end cells' wells lie inside the
-# outline. One row was enough for that, but its placement left an M2 edge a
-# track over the reserved capacity at global route.
-set die_edge_rows 2
 
 # PINS
 set pin_layer_ver M5
