@@ -26,7 +26,12 @@ if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $routed_hold_margin
+# Both modes hold scan_en constant, so the timer gives its buffer tree no
+# slew, while sign-off checks the tree's slew all the same. The case is
+# lifted for the slew repair.
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 set changed [changed_nets $before [instance_snapshot]]
 foreach net $changed {

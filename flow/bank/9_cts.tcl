@@ -13,6 +13,19 @@ set_routing_layers -signal $routing_layers
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement
 
+# Timing repair can move loads back onto a port's net, ahead of its buffer,
+# as it did with rst_n on one placement, so the port nets are left as they
+# are. The clock's net is the tree builder's.
+set kept_port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ne $clock_port} {
+    $net setDoNotTouch 1
+    incr kept_port_nets
+  }
+}
+puts "port nets kept from repair: $kept_port_nets"
+
 # CLOCK TREE
 # Each macro's clock comes from its own clock gate, which is a sink of the
 # register tree like any other cell, so the macros no longer hang on it
