@@ -90,9 +90,11 @@ set placement_density_margin 0.25
 # lowest rows of the north strip, where global route overflowed with cells
 # and buffers packed beside the banks' pins. Rows in this band (um) above the
 # banks take no cells until fill, and the placer spreads cells wherever the
-# routes fill past this share of the reserved capacity.
-set strip_clear_band 2.700
-set routability_target 0.65
+# routes fill past this share of the reserved capacity. With the wider banks
+# of release 1.2, a 2.7 um band and a target of 0.65 left single edges a
+# track over the reserve just above the band and beside the north pins.
+set strip_clear_band 3.240
+set routability_target 0.60
 
 # SCAN
 set scan_map {
