@@ -2611,14 +2611,84 @@ module careen_l1d_tb;
   assign ports.clk = clk;
   assign ports.axi_clk = axi_clk;
 
-  // AXI ADDRESSES
-  // The addresses reach the DUT through module variables, because the simulator never
-  // re-evaluated netlist gates fed only by interface members that the class writes.
-  logic [11:0] cfg_awaddr;
-  logic [11:0] cfg_araddr;
+  // DUT INPUTS
+  // Every input that the class drives reaches the DUT through a module variable, because the simulator
+  // never re-evaluated netlist gates fed only by interface members that the class writes.
+  logic           rst_n;
+  logic           axi_rst_n;
+  logic           lsu_ld0_valid;
+  logic [21:0]    lsu_ld0_base;
+  logic [21:0]    lsu_ld0_offset;
+  logic [1:0]     lsu_ld0_size;
+  logic           lsu_ld0_signed;
+  logic           lsu_ld1_valid;
+  logic [21:0]    lsu_ld1_base;
+  logic [21:0]    lsu_ld1_offset;
+  logic [1:0]     lsu_ld1_size;
+  logic           lsu_ld1_signed;
+  logic           lsu_st_valid;
+  logic [13:0]    lsu_st_base;
+  logic [13:0]    lsu_st_offset;
+  logic [1:0]     lsu_st_size;
+  logic [1:0]     lsu_st_way;
+  logic [63:0]    lsu_st_data;
+  logic           fill_valid;
+  logic [7:0]     fill_set;
+  logic [1:0]     fill_way;
+  logic [7:0]     fill_utag;
+  logic [511:0]   fill_data;
+  logic           evict_valid;
+  logic [7:0]     evict_set;
+  logic [1:0]     evict_way;
+  logic           cfg_awvalid;
+  logic [11:0]    cfg_awaddr;
+  logic           cfg_wvalid;
+  logic [31:0]    cfg_wdata;
+  logic [3:0]     cfg_wstrb;
+  logic           cfg_bready;
+  logic           cfg_arvalid;
+  logic [11:0]    cfg_araddr;
+  logic           cfg_rready;
+  logic           scan_en;
+  logic [9:0]     scan_in;
 
+  always @(ports.rst_n) rst_n <= ports.rst_n;
+  always @(ports.axi_rst_n) axi_rst_n <= ports.axi_rst_n;
+  always @(ports.lsu_ld0_valid) lsu_ld0_valid <= ports.lsu_ld0_valid;
+  always @(ports.lsu_ld0_base) lsu_ld0_base <= ports.lsu_ld0_base;
+  always @(ports.lsu_ld0_offset) lsu_ld0_offset <= ports.lsu_ld0_offset;
+  always @(ports.lsu_ld0_size) lsu_ld0_size <= ports.lsu_ld0_size;
+  always @(ports.lsu_ld0_signed) lsu_ld0_signed <= ports.lsu_ld0_signed;
+  always @(ports.lsu_ld1_valid) lsu_ld1_valid <= ports.lsu_ld1_valid;
+  always @(ports.lsu_ld1_base) lsu_ld1_base <= ports.lsu_ld1_base;
+  always @(ports.lsu_ld1_offset) lsu_ld1_offset <= ports.lsu_ld1_offset;
+  always @(ports.lsu_ld1_size) lsu_ld1_size <= ports.lsu_ld1_size;
+  always @(ports.lsu_ld1_signed) lsu_ld1_signed <= ports.lsu_ld1_signed;
+  always @(ports.lsu_st_valid) lsu_st_valid <= ports.lsu_st_valid;
+  always @(ports.lsu_st_base) lsu_st_base <= ports.lsu_st_base;
+  always @(ports.lsu_st_offset) lsu_st_offset <= ports.lsu_st_offset;
+  always @(ports.lsu_st_size) lsu_st_size <= ports.lsu_st_size;
+  always @(ports.lsu_st_way) lsu_st_way <= ports.lsu_st_way;
+  always @(ports.lsu_st_data) lsu_st_data <= ports.lsu_st_data;
+  always @(ports.fill_valid) fill_valid <= ports.fill_valid;
+  always @(ports.fill_set) fill_set <= ports.fill_set;
+  always @(ports.fill_way) fill_way <= ports.fill_way;
+  always @(ports.fill_utag) fill_utag <= ports.fill_utag;
+  always @(ports.fill_data) fill_data <= ports.fill_data;
+  always @(ports.evict_valid) evict_valid <= ports.evict_valid;
+  always @(ports.evict_set) evict_set <= ports.evict_set;
+  always @(ports.evict_way) evict_way <= ports.evict_way;
+  always @(ports.cfg_awvalid) cfg_awvalid <= ports.cfg_awvalid;
   always @(ports.cfg_awaddr) cfg_awaddr <= ports.cfg_awaddr;
+  always @(ports.cfg_wvalid) cfg_wvalid <= ports.cfg_wvalid;
+  always @(ports.cfg_wdata) cfg_wdata <= ports.cfg_wdata;
+  always @(ports.cfg_wstrb) cfg_wstrb <= ports.cfg_wstrb;
+  always @(ports.cfg_bready) cfg_bready <= ports.cfg_bready;
+  always @(ports.cfg_arvalid) cfg_arvalid <= ports.cfg_arvalid;
   always @(ports.cfg_araddr) cfg_araddr <= ports.cfg_araddr;
+  always @(ports.cfg_rready) cfg_rready <= ports.cfg_rready;
+  always @(ports.scan_en) scan_en <= ports.scan_en;
+  always @(ports.scan_in) scan_in <= ports.scan_in;
 
   // DUT OUTPUTS
   logic           lsu_ready;
@@ -2655,27 +2725,27 @@ module careen_l1d_tb;
 
   careen_l1d dut (
     .clk              (clk),
-    .rst_n            (ports.rst_n),
+    .rst_n            (rst_n),
     .axi_clk          (axi_clk),
-    .axi_rst_n        (ports.axi_rst_n),
+    .axi_rst_n        (axi_rst_n),
     .lsu_ready        (lsu_ready),
-    .lsu_ld0_valid    (ports.lsu_ld0_valid),
-    .lsu_ld0_base     (ports.lsu_ld0_base),
-    .lsu_ld0_offset   (ports.lsu_ld0_offset),
-    .lsu_ld0_size     (ports.lsu_ld0_size),
-    .lsu_ld0_signed   (ports.lsu_ld0_signed),
-    .lsu_ld1_valid    (ports.lsu_ld1_valid),
-    .lsu_ld1_base     (ports.lsu_ld1_base),
-    .lsu_ld1_offset   (ports.lsu_ld1_offset),
-    .lsu_ld1_size     (ports.lsu_ld1_size),
-    .lsu_ld1_signed   (ports.lsu_ld1_signed),
+    .lsu_ld0_valid    (lsu_ld0_valid),
+    .lsu_ld0_base     (lsu_ld0_base),
+    .lsu_ld0_offset   (lsu_ld0_offset),
+    .lsu_ld0_size     (lsu_ld0_size),
+    .lsu_ld0_signed   (lsu_ld0_signed),
+    .lsu_ld1_valid    (lsu_ld1_valid),
+    .lsu_ld1_base     (lsu_ld1_base),
+    .lsu_ld1_offset   (lsu_ld1_offset),
+    .lsu_ld1_size     (lsu_ld1_size),
+    .lsu_ld1_signed   (lsu_ld1_signed),
     .lsu_st_ready     (lsu_st_ready),
-    .lsu_st_valid     (ports.lsu_st_valid),
-    .lsu_st_base      (ports.lsu_st_base),
-    .lsu_st_offset    (ports.lsu_st_offset),
-    .lsu_st_size      (ports.lsu_st_size),
-    .lsu_st_way       (ports.lsu_st_way),
-    .lsu_st_data      (ports.lsu_st_data),
+    .lsu_st_valid     (lsu_st_valid),
+    .lsu_st_base      (lsu_st_base),
+    .lsu_st_offset    (lsu_st_offset),
+    .lsu_st_size      (lsu_st_size),
+    .lsu_st_way       (lsu_st_way),
+    .lsu_st_data      (lsu_st_data),
     .lsu_ld0_rvalid   (lsu_ld0_rvalid),
     .lsu_ld0_data     (lsu_ld0_data),
     .lsu_ld0_way      (lsu_ld0_way),
@@ -2692,37 +2762,37 @@ module careen_l1d_tb;
     .lsu_ld1_ecc_fatal(lsu_ld1_ecc_fatal),
     .lsu_way_disable  (lsu_way_disable),
     .fill_ready       (fill_ready),
-    .fill_valid       (ports.fill_valid),
-    .fill_set         (ports.fill_set),
-    .fill_way         (ports.fill_way),
-    .fill_utag        (ports.fill_utag),
-    .fill_data        (ports.fill_data),
+    .fill_valid       (fill_valid),
+    .fill_set         (fill_set),
+    .fill_way         (fill_way),
+    .fill_utag        (fill_utag),
+    .fill_data        (fill_data),
     .evict_ready      (evict_ready),
-    .evict_valid      (ports.evict_valid),
-    .evict_set        (ports.evict_set),
-    .evict_way        (ports.evict_way),
+    .evict_valid      (evict_valid),
+    .evict_set        (evict_set),
+    .evict_way        (evict_way),
     .evict_data_valid (evict_data_valid),
     .evict_data       (evict_data),
     .evict_error      (evict_error),
-    .cfg_awvalid      (ports.cfg_awvalid),
+    .cfg_awvalid      (cfg_awvalid),
     .cfg_awready      (cfg_awready),
     .cfg_awaddr       (cfg_awaddr),
-    .cfg_wvalid       (ports.cfg_wvalid),
+    .cfg_wvalid       (cfg_wvalid),
     .cfg_wready       (cfg_wready),
-    .cfg_wdata        (ports.cfg_wdata),
-    .cfg_wstrb        (ports.cfg_wstrb),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_wstrb        (cfg_wstrb),
     .cfg_bvalid       (cfg_bvalid),
-    .cfg_bready       (ports.cfg_bready),
+    .cfg_bready       (cfg_bready),
     .cfg_bresp        (cfg_bresp),
-    .cfg_arvalid      (ports.cfg_arvalid),
+    .cfg_arvalid      (cfg_arvalid),
     .cfg_arready      (cfg_arready),
     .cfg_araddr       (cfg_araddr),
     .cfg_rvalid       (cfg_rvalid),
-    .cfg_rready       (ports.cfg_rready),
+    .cfg_rready       (cfg_rready),
     .cfg_rdata        (cfg_rdata),
     .cfg_rresp        (cfg_rresp),
-    .scan_en          (ports.scan_en),
-    .scan_in          (ports.scan_in),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
     .scan_out         (scan_out)
   );
 
