@@ -97,6 +97,11 @@ check-faults: build/pnr/bank/14_final.stamp build/synth/careen_l1d/careen_l1d.v 
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory xcheck XCHECK_NAME=faults/xcheck_run XCHECK_ROOT=build/checks/faults/xcheck
 	$(expect_failure) "unparsed figure line" -- \
 	  python3 scripts/figures.py tests/cases/figures_unparsed.log build/checks/faults/figures.txt
+	$(expect_failure) "a fail call is not a statement of its own at line 12" -- \
+	  python3 scripts/check_counts.py instrument tests/cases/check_counts_assert_else.sv build/checks/faults/check_counts.sv \
+	  --top assert_else_tb
+	$(expect_failure) "unparsed count line" -- \
+	  python3 scripts/check_counts.py read tests/cases/check_counts_cut_short.log
 	$(expect_failure) "0 OR-writes" -- \
 	  python3 scripts/sram_sim_models.py build/checks/faults/sram tests/cases/sram_sim_models_masked.v
 	$(expect_failure) "SLVT share 50.00% above 32%" -- \
@@ -135,6 +140,40 @@ check-faults: build/pnr/bank/14_final.stamp build/synth/careen_l1d/careen_l1d.v 
 	$(expect_failure) "beyond 1 ps" -- \
 	  python3 scripts/handoff_slack_compare.py tests/cases/handoff_slack_mean_reference.txt \
 	  --signed tests/cases/handoff_slack_signed.txt --tolerance-ps $(HANDOFF_TOLERANCE_PS) --out build/checks/faults/handoff_slack.txt
+
+# CHECK COUNTS
+# The main bench's transaction counts are held against sign-off's bench runs of
+# the same two trees, in $(CHECK_COUNTS_SIGNOFF)/LEVEL.bench_before and .bench_after.
+# Verilator builds the copies, as in sign-off, because the project's simulator runs
+# the main bench to other transaction counts (6,861 workload loads against 6,870).
+CHECK_COUNTS_BEFORE ?= 7213a64
+CHECK_COUNTS_AFTER ?= HEAD
+CHECK_COUNTS_SIGNOFF ?= build/signoff
+CHECK_COUNTS_TABLE ?= runs/reports/bench_port_copies_counts.rst
+check_counts_dir = build/checks/check_counts
+check_counts_build = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique -j 4 --top-module {top} --Mdir {folder}/obj -o {binary}
+
+.PHONY: check-counts
+
+check-counts:
+	rm -rf $(check_counts_dir)
+	python3 scripts/sram_sim_models.py $(check_counts_dir)/sram $(CHECKS_SRAM_MODELS)
+	set -e; for pair in before=$(CHECK_COUNTS_BEFORE) after=$(CHECK_COUNTS_AFTER); do \
+	  version=$${pair%%=*}; commit=$$(git rev-parse --short $${pair#*=}); \
+	  mkdir -p $(check_counts_dir)/$$version/tree; \
+	  git archive $$commit rtl tb designs signoff | tar -x -C $(check_counts_dir)/$$version/tree; \
+	  echo $$commit > $(check_counts_dir)/$$version/commit; \
+	  python3 scripts/check_counts.py run --root $(check_counts_dir)/$$version/tree --out $(check_counts_dir)/$$version/runs \
+	    --build '$(check_counts_build)' --run-args +verilator+seed+1 \
+	    --model $(check_counts_dir)/sram/fakeram_256x64.v --model $(check_counts_dir)/sram/fakeram7_256x32.v; \
+	done
+	before=$$(cat $(check_counts_dir)/before/commit); after=$$(cat $(check_counts_dir)/after/commit); \
+	python3 scripts/check_counts.py table --root . \
+	  --version $$before=$(check_counts_dir)/before/runs --version $$after=$(check_counts_dir)/after/runs \
+	  $(foreach level,careen_l1d l1d_bank,--signoff $$before=$(level)=$(CHECK_COUNTS_SIGNOFF)/$(level).bench_before \
+	    --signoff $$after=$(level)=$(CHECK_COUNTS_SIGNOFF)/$(level).bench_after) \
+	  $(CHECK_COUNTS_TABLE)
 
 # BENCH FAULTS
 # A run of an extra bench fails on a copy of the RTL with a deliberate bug
