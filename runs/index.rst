@@ -92,4 +92,9 @@ signoff-23                    careen_l1d full sign-off    +105.2    0         +1
 flat-11                       both       sign-off netlist +87.7     0         +13.0 (FF)      \-        \-     29,489.2     release_1_1
 release-3                     l1d_bank   release bars     +87.3     0         +18.5 (FF)      0         0      3,332.2      release_1_1
 release-3                     careen_l1d release bars     +105.2    0         +13.0 (FF)      \-        0      \-           release_1_1
+signoff-24                    l1d_bank   mutants only     \-        \-        \-              \-        \-     \-           bench_port_copies
+signoff-25                    careen_l1d mutants only     \-        \-        \-              \-        \-     \-           bench_port_copies
+signoff-26                    both       bench, two trees \-        \-        \-              \-        \-     \-           bench_port_copies
+signoff-27                    careen_l1d gatesim only     \-        \-        \-              \-        \-     \-           bench_port_copies
+signoff-28                    l1d_bank   gatesim only     \-        \-        \-              \-        \-     \-           bench_port_copies
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================
