@@ -148,6 +148,8 @@ check-faults: build/pnr/bank/14_final.stamp build/synth/careen_l1d/careen_l1d.v 
 	$(expect_failure) "beyond 1 ps" -- \
 	  python3 scripts/handoff_slack_compare.py tests/cases/handoff_slack_mean_reference.txt \
 	  --signed tests/cases/handoff_slack_signed.txt --tolerance-ps $(HANDOFF_TOLERANCE_PS) --out build/checks/faults/handoff_slack.txt
+	$(expect_failure) "clock_tables_cut_short.txt:20: unparsed TAPS line" -- \
+	  python3 scripts/clock_tables.py tests/cases/clock_tables_cut_short.txt --out build/checks/faults/clock_tables.rst
 
 # CHECK COUNTS
 # The main bench's transaction counts are held against sign-off's bench runs of
