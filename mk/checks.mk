@@ -36,7 +36,7 @@ SCAN_BANK_REPORT ?= $(LAYOUT_BANK_DIR)/scan_chains.txt
 SCAN_TOP_REPORT ?= $(LAYOUT_TOP_DIR)/scan_chains.txt
 FLAT_CORNERS ?= SS FF
 
-.PHONY: checks gds-outline cell-mix cell-mix-synth cell-mix-floorplan cell-mix-layout strip-cuts check-faults bench-faults
+.PHONY: checks gds-outline clock-tables cell-mix cell-mix-synth cell-mix-floorplan cell-mix-layout strip-cuts check-faults bench-faults
 
 checks: xcheck cell-mix scan-shift flat-timing gatesim-top gds-outline
 
@@ -73,6 +73,16 @@ build/checks/gds_outline_bank.txt: scripts/check_gds_outline.py $(LAYOUT_BANK_DI
 build/checks/gds_outline_top.txt: scripts/check_gds_outline.py $(LAYOUT_TOP_DIR)/final.gds $(LAYOUT_TOP_DEF)
 	mkdir -p build/checks
 	python3 scripts/check_gds_outline.py --gds $(LAYOUT_TOP_DIR)/final.gds --def $(LAYOUT_TOP_DEF) --top careen_l1d --out $@
+
+# CLOCK TABLES
+# The arrival tables of the clock tree note, from the clock report of the
+# hand-off. The report is no prerequisite, because HANDOFF_DIR is set in
+# mk/handoff_timing.mk after this file is read.
+CLOCK_REPORT = $(HANDOFF_DIR)/clock_report.txt
+
+clock-tables:
+	@test -f "$(CLOCK_REPORT)" || { echo "clock-tables: $(CLOCK_REPORT) is missing, run make handoff-timing first"; exit 1; }
+	python3 scripts/clock_tables.py $(CLOCK_REPORT) --out doc/clock_tables.rst
 
 # NORTH STRIP CUTS
 # Nets across vertical cuts of the top's north strip, by their source, from
