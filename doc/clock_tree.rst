@@ -65,30 +65,11 @@ The south taps of leaves 0, 6 and 7 and the north tap of leaf 7 have no ungated 
 Tap arrivals
 ------------
 
-The arrivals below are after detailed routing and the ECO stage, from the router's extraction with the kit's rules and the routed bank's SS and FF views (``flow/top/13_finish.tcl``, ``build/pnr/top/reports/13_taps.rpt``, route-14). Times are the mean of early and late in ps, and the south column counts the registers behind the gates. The bank's registers are its pin arrival plus the early and late internal insertion of its Liberty, not flat timing, so they are estimates.
+The tables below are generated from the clock report that the hand-off writes (``scripts/clock_report.tcl``, ``make handoff-timing``), and their titles name the layout run of that report. The report times both levels flat with the sign-off netlists, parasitics and derating, so the bank's registers are timed through its own routed tree. ``make clock-tables`` writes the tables again from a new report.
 
-======= ========= ============== ========= ========= ========= ============== ========= =========
-Leaf    SS pin    SS bank regs   SS north  SS south  FF pin    FF bank regs   FF north  FF south
-======= ========= ============== ========= ========= ========= ============== ========= =========
-0       206.3     344.6-372.8    366.5     367.9     136.9     219.8-238.3    226.8     231.0
-1       205.8     344.0-372.1    359.5     350.4     136.4     219.2-237.8    223.8     223.2
-2       208.2     345.9-374.0    355.6     354.3     138.3     220.9-239.4    220.7     225.8
-3       207.9     345.7-373.8    358.8     352.7     138.1     220.7-239.2    221.0     225.5
-4       202.0     339.8-367.9    349.2     349.4     133.9     216.5-235.1    216.5     223.3
-5       206.1     346.4-374.5    370.7     358.6     137.1     221.1-239.6    226.6     230.2
-6       201.9     340.1-368.3    378.6     365.6     133.4     216.2-234.8    234.3     228.8
-7       199.6     336.8-365.0    none      362.8     131.6     213.9-232.5    none      227.0
-======= ========= ============== ========= ========= ========= ============== ========= =========
+A tap's arrival is given early-late at the input of its driver, and a tap that the layout does not have reads none. A group's earliest is the earliest early arrival of its clock pins, and its mean, latest and skew are of the late arrivals. The SRAM groups are the bank's six macros. The last row covers every register of ``clk`` at both levels, and the insertion and skew targets apply to it (Careen-L1D integration, Clock).
 
-====================================== ============ ============ ===========
-Figure                                 SS           FF           Target
-====================================== ============ ============ ===========
-insertion, latest register of clk      379.8 ps     239.6 ps     595 ps
-skew, registers of clk at both levels  42.9 ps      26.5 ps      100 ps
-top registers of clk, mean             358.4 ps     224.2 ps
-``axi_clk`` registers, mean            391.4 ps     223.7 ps
-====================================== ============ ============ ===========
+.. include:: clock_tables.rst
 
-- The routed trunks put the bank pins within 8.6 ps of each other at SS on route-14 (11.4 ps on route-13). The bank's own spread between its earliest and latest register is 28 ps in its clock arcs, against 44 ps in release 1.0, since its tree is now balanced through the gates and the macros' gates.
 - ``axi_clk`` runs through buffers alone, while ``clk`` has long trunks. The timed paths between the two clocks absorb the difference between their means.
-- Flat timing across both levels, with the sign-off netlists and parasitics of both levels, is the measure of record (``runs/release_1_1.rst``). The figures above come from the layout stage alone.
+- Earlier versions of this section took their tables from the top's layout stage on route-14 (the router's extraction and the bank's clock arcs), so the bank's registers were estimates. There the routed trunks put the bank pins within 8.6 ps of each other at SS (11.4 ps on route-13), and the bank's spread between its earliest and latest register was 28 ps in its clock arcs, against 44 ps in release 1.0, because release 1.1 balances the bank's tree through the gates and the macros' gates.
