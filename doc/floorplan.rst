@@ -11,28 +11,31 @@ Outline
 We size the bank from the first synthesis. Utilization counts cells and macros over the core, and the partitions start at 53%:
 
 - bank area A = (cells + macros) / 0.53, with macros = 4 x 16.72 x 42 + 2 x 8.36 x 42 = 3,511.2 um2
-- the die is 4:1, eight banks wide on a pitch of W/8, with channels c = 10 um and strips s = 24 + 6 um, so 8 (A / h + c) = 4 (h + s) for the bank height h
+- the die is 4:1, eight banks wide on a pitch of W/8, with channels c = 10 um, so 8 (A / h + c) = 4 (h + s) for the bank's core height h
+- s counts what the die holds above and below the bank cores: the strips (24 + 6 um) and two empty rows at the north and south edges of each level's core (4 x 0.54 um), 32.16 um in all
 - this is a quadratic in the die height H = h + s, 4 H^2 - (4 s + 8 c) H + 8 c s - 8 A = 0, and we take its positive root
 
-The bank height is rounded up to whole rows (0.27 um) and its width to the 0.432 um step that the sites (0.054 um) and the M5 tracks (0.048 um) share. The top then rounds the pitch up to the same step, which sets the channel. The cell area is that of the synthesized netlist before scan, taps and repair.
+The bank's core height is rounded up to whole rows (0.27 um) and its width to the 0.432 um step that the sites (0.054 um) and the M5 tracks (0.048 um) share. The bank's die adds its two empty rows at each end. The top then rounds the pitch up to the same step, which sets the channel. The cell area is that of the synthesized netlist before scan, taps and repair.
 
-==================================== ================ =============================== ==============================
-Item                                 First estimate   First synthesis                 Release 1.1
-==================================== ================ =============================== ==============================
-bank cell area                       2,200 um2        2,901.3 um2                     2,782.5 um2
-bank core                            76 x 142 um      80.352 x 150.660 um             79.488 x 149.310 um
-starting utilization                 53%              52.97%                          53.0%
-band at each end of the columns      8 um             12.06 um                        11.39 um
-bank pitch                           86 um            90.720 um                       89.856 um
-channel                              10 um            10.368 um                       10.368 um
-short-edge margin                    5 um             5.184 um                        5.184 um
-north strip                          24 um            24.03 um (89 rows)              24.03 um (89 rows)
-south strip                          6 um             6.21 um (23 rows)               6.21 um (23 rows)
-empty rows at the north and south    none             none                            2 at each edge (0.54 um)
-die                                  688 x 172 um     725.760 x 180.900 um (4.012:1)  718.848 x 180.630 um (3.980:1)
-==================================== ================ =============================== ==============================
+==================================== ================ =============================== =============================== ===============================
+Item                                 First estimate   First synthesis                 Release 1.1                     Release 1.2
+==================================== ================ =============================== =============================== ===============================
+bank cell area                       2,200 um2        2,901.3 um2                     2,782.5 um2                     2,782.5 um2
+bank core                            76 x 142 um      80.352 x 150.660 um             79.488 x 149.310 um             79.920 x 148.230 um
+bank die                             76 x 142 um      80.352 x 150.660 um             79.488 x 149.310 um             79.920 x 149.310 um
+starting utilization                 53%              52.97%                          53.0%                           53.1%
+band at each end of the columns      8 um             12.06 um                        11.39 um                        10.85 um
+bank pitch                           86 um            90.720 um                       89.856 um                       90.288 um
+channel                              10 um            10.368 um                       10.368 um                       10.368 um
+short-edge margin                    5 um             5.184 um                        5.184 um                        5.184 um
+north strip                          24 um            24.03 um (89 rows)              24.03 um (89 rows)              24.03 um (89 rows)
+south strip                          6 um             6.21 um (23 rows)               6.21 um (23 rows)               6.21 um (23 rows)
+empty rows at the die's edges        none             none                            2 at the top's edges (0.54 um)  2 at each level's edges
+die                                  688 x 172 um     725.760 x 180.900 um (4.012:1)  718.848 x 180.630 um (3.980:1)  722.304 x 180.630 um (3.999:1)
+die area, bank and top                                12,105.8 and 131,290.0 um2      11,868.4 and 129,845.5 um2      11,932.9 and 130,469.8 um2
+==================================== ================ =============================== =============================== ===============================
 
-The first synthesis has 20,083 cells in the bank, 3,795 of them registers. Both bank sides grew from the first estimate, and the die kept its 4:1 outline. The clock gates of release 1.1 replace enable multiplexers, so its bank has 19,073 cells and 3,799 registers, and the same rule gives a bank 1.1% narrower and 0.9% lower and a die 6.9 um narrower. A band under 4 um stops the floorplan, because it could not hold the port registers under the pin edges. The top's core stops two rows short of its north and south die edges (see Power grid), which makes the die 1.08 um taller than the quadratic gives and 0.5% short of 4:1.
+The first synthesis has 20,083 cells in the bank, 3,795 of them registers. Both bank sides grew from the first estimate, and the die kept its 4:1 outline. The clock gates of release 1.1 replace enable multiplexers, so its bank has 19,073 cells and 3,799 registers, and the same rule gives a bank 1.1% narrower and 0.9% lower and a die 6.9 um narrower. A band under 4 um stops the floorplan, because it could not hold the port registers under the pin edges. In release 1.1 only the top's core stopped two rows short of its die edges, which made the die 1.08 um taller than the quadratic gave and 0.5% short of 4:1. Release 1.2 stops both levels' cores two rows short (see Power grid) and counts those rows in s, so the bank's core is four rows (1.08 um) lower and one step wider, its die keeps release 1.1's height, and the die is within 0.03% of 4:1. Both die areas stay under their goals of 12,106 and 131,290 um2, and the channel stays at 10.368 um, under its 12 um limit.
 
 Bank
 ----
@@ -52,7 +55,7 @@ Macro columns
 Keep-outs
 ~~~~~~~~~
 
-Rows end 2.0 um from every macro edge with pins. A way macro has 139 signal pins on 42 um of M4 (one every 0.288 um), and the margin keeps their escapes clear of cell pins. The top and bottom of every macro get 0.54 um (two rows), which also covers the one-row gaps inside a column. The outer macro edges lie on the die edge.
+Rows end 2.0 um from every macro edge with pins. A way macro has 139 signal pins on 42 um of M4 (one every 0.288 um), and the margin keeps their escapes clear of cell pins. The top and bottom of every macro get 0.54 um (two rows), which also covers the one-row gaps inside a column. The outer macro edges lie on the die's west and east edges. The core stops two rows (0.54 um) short of the die's north and south edges, so that the outermost rails, their vias and M5 pads and the end cells' own layers, which reach up to 23 nm past their rows, lie inside the bank's outline. Only the pins and their wires cross the empty rows.
 
 Pins
 ~~~~
@@ -72,7 +75,8 @@ Top
 ---
 
 - The banks are placed R0 in one row on the south strip, at x = 5.184 + 90.720 b um. All copies are placed alike, and their clock pins and supply straps repeat on the pitch.
-- Rows stop 6 um (half the 12 um channel limit) from the side edges of every bank, which removes them from the channels and short-edge margins. The channels stay plain for the clock tree's M6 branches and the wires between the strips. Rows stop 0.54 um from the north and south bank edges.
+- Rows stop 6 um (half the 12 um channel limit) from the side edges of every bank, which removes them from the channels and short-edge margins. The channels stay plain for the clock tree's M6 branches and the wires between the strips.
+- Rows stop 0.54 um from the north and south bank edges. This keep-out stays although the bank's own shapes now lie inside its outline, because the top's own rows reach up to 23 nm past their edges in the same way, and without it their rails and end cells would lie over the bank's outline and against its edge pins.
 - Cells go into the strips alone. The north strip takes the port registers, decode, valid bits, the return AND-OR and, at its west end, the AXI4-Lite registers. The south strip takes the fill and eviction port registers under their banks.
 
 ============ ==================================================================================== ======
@@ -134,7 +138,7 @@ top M9           1.600   17.280    mesh and supply pins, four straps of each net
 - The top joins each bank from the bank's M6 pins to its own M7 straps, with V6 cuts at a pitch of 0.078 um, and M8 and M9 join at 0.114 um. Stacks straight from M6 to M9 left M7 pads 1.58 um wide, over M7's limit of 0.64 um on horizontal width (M7.W.2), and V6 cuts 34 nm apart (V6.S.1-2-3).
 - The top's grid keeps a halo of 0.5 um around every bank. Without it the strips' M6 straps stopped 0.064 um short of a bank's side edge and broke M6 spacing to the bank's own straps.
 - The grid generator also makes supply pins of the rail ends on the die edge. The bank's script removes them, which leaves its supply pins on M6 alone. The top's script makes each M9 strap one pin shape of its net, 41 for VDD and 42 for VSS with the mesh offset of release 1.1 (42 of each in release 1.0).
-- The top's M9 straps run from the south die edge to the north one and end on them. In release 1.0 the rows ended on the die's north and south edges, so the outermost rails reached 9 nm past both, their vias and M5 pads up to 23 nm, and the end cells' own layers up to 22 nm. The top's core therefore stops two rows (0.54 um) short of those edges, and only the M9 straps and the pins cross the empty rows. One row was enough to hold every shape inside, but its placement left one M2 edge a track over the reserved capacity after the first global route (route-15a in ``runs/top_outline.rst``). The hand-off checks every shape of the top's GDS against the die (``make gds-outline``).
+- The top's M9 straps run from the south die edge to the north one and end on them. In release 1.0 the rows ended on the die's north and south edges, so the outermost rails reached 9 nm past both, their vias and M5 pads up to 23 nm, and the end cells' own layers up to 22 nm. The top's core therefore stops two rows (0.54 um) short of those edges, and only the M9 straps and the pins cross the empty rows. One row was enough to hold every shape inside, but its placement left one M2 edge a track over the reserved capacity after the first global route (route-15a in ``runs/top_outline.rst``). Release 1.2 does the same in the bank, whose GDS had 13,466 shapes up to 23 nm past its north and south edges on route-15 (``runs/bank_outline.rst``). ``make gds-outline`` checks every shape of both levels' GDS against their dies, and the hand-off copies neither GDS without it.
 - Each supply net passes the connectivity check at both levels.
 
 The static drop is shared as 1.0% in a bank and 2.0% at the top. The sign-off IR check on the current routed bank, fed at its own M6 pins, gave 0.28% on VDD and 0.29% on VSS (``build/signoff/l1d_bank/ir``). The top's run in the clean-checkout ``make signoff`` of route-14 read 1.51%, fed at every one of its M9 pin shapes, since no bump map is given yet (``runs/release_1_1.rst``). The bank's read 0.32% there.
@@ -197,14 +201,15 @@ Bank script        Step
 11_detail_route    detailed route on M2 to M6
 12_route_repair    extraction, repair on the extracted wires, changed nets routed again
 13_fill            filler cells
-14_final           final database, DEF and netlist, clipped abstract LEF, SPEF, timing reports
+14_final           final database, DEF and netlist, abstract LEF, SPEF, timing reports
 15_gds             GDS merge
 16_lib_SS, TT, FF  timing model at one corner each, from the final SPEF
 ================== ===================================================================
 
 - The tree builder would put the SRAMs on a tree of their own. Their clock pins are cut off before the tree is built and each is joined to the register leaf net whose driver is nearest.
 - Stage 12 repairs setup only where it lacks its 30 ps margin, because a full pass resizes thousands of routed cells. Hold is repaired to 20 ps at the clock tree and global route, and to 10 ps on the extracted wires, which covers the loss to flat timing across both levels.
-- The abstract's obstructions reach 0.023 um past the outline and cover the edge pins, so stage 14 clips them to the outline.
+- With every shape inside the outline, the abstract's obstructions end on it, and stage 14 writes the abstract as the tool gives it.
+- Both timing modes hold ``scan_en`` constant, so the timer gives its buffer tree no slew. Stage 12 lifts that case for its slew repair, because sign-off checks the tree's slew all the same. Stage 9 marks the buffered port nets as not to be touched, so that no repair joins a load to a port's net ahead of its buffer.
 
 The top runs stages 8 to 15. The H-tree and the tap matching are described in *Careen-L1D clock tree*.
 
@@ -222,7 +227,7 @@ Top script         Step
 15_lib_SS, TT, FF  the top's timing model at one corner each, the banks timed by their own models
 ================== =========================================================================================
 
-- At the top, stage 5 blocks the rows of a 2.7 um band of the north strip above the banks, between their fixed tap and end cells, and stage 13 lifts the blockages before fill (see North strip wiring). The timing-driven placement pass is routability-driven and aims at 0.65 of the reserved routing capacity (0.7 in release 1.0, see ``runs/clock_gating.rst``).
+- At the top, stage 5 blocks the rows of a 3.24 um band of the north strip above the banks, between their fixed tap and end cells, and stage 13 lifts the blockages before fill (see North strip wiring). The timing-driven placement pass is routability-driven and aims at 0.6 of the reserved routing capacity (0.7 in release 1.0 and 0.65 in release 1.1, see ``runs/clock_gating.rst`` and ``runs/bank_outline.rst``). The band was 2.7 um until release 1.1. The wider banks of release 1.2 left single edges a track over the reserve just above it, so it is now 12 rows.
 - The top repairs setup to a 10 ps margin and hold to 15 ps before detailed routing, because detailed routing took up to 12 ps of hold from what global route foretold.
 - The ECO stages (the bank's 12_route_repair and the top's 12_eco) run on every build, on the routed database and its extraction. They repair hold to 10 ps and setup below its margin, and route again only the nets that changed. With nothing to repair, the database passes through unchanged. The top's 12_eco times each mode with its own case analysis, so the scan inputs' paths to the chain heads are repaired too.
 - make route-top ends with stage 14. ``make handoff`` runs the top's stage 15.
@@ -238,7 +243,7 @@ Checks
 
 ``scripts/check_floorplan.tcl`` runs in OpenROAD on the floorplan and placed DEFs of one level and holds them and the level's settings to the targets below. It prints one line per check and ``N passed, N failed``, and exits 1 on any failure or on a missing input.
 
-- bank: starting utilization 53% within one point, the macro columns on their edges in order with pins facing the logic column, keep-outs, pin edges by prefix, the clock pin on M6 at the centre
+- bank: starting utilization 53% within one point, over the rows' box, the macro columns on their edges in order with pins facing the logic column, keep-outs, pin edges by prefix, the clock pin on M6 at the centre
 - top: the 4:1 outline within 1%, eight banks R0 on the W/8 pitch in one row, channels of at most 12 um and free of cells, the strips, pin edges, ``lsu_*`` over the middle third, line bits under their bank
 - both: every port on an edge, signal pins and routing settings up to M6 (bank) or M7 (top), supply pins on M6 or M9, every register scanned with SE from ``scan_en``, each chain stitched from its input to its output on one clock, every scan flop on a chain, and at the top the bank chains joined to their ports
 

@@ -97,4 +97,20 @@ signoff-25                    careen_l1d mutants only     \-        \-        \-
 signoff-26                    both       bench, two trees \-        \-        \-              \-        \-     \-           bench_port_copies
 signoff-27                    careen_l1d gatesim only     \-        \-        \-              \-        \-     \-           bench_port_copies
 signoff-28                    l1d_bank   gatesim only     \-        \-        \-              \-        \-     \-           bench_port_copies
+route-16a                     l1d_bank   GDS              +64.1     0         +18.7 (FF)      4 (4)     0      \-           bank_outline
+route-16a                     careen_l1d GDS              +104.3    0         +12.7 (FF)      0 (0)     0      \-           bank_outline
+signoff-29                    l1d_bank   slack, electric  +64.6     0         +17.4 (FF)      \-        \-     \-           bank_outline
+route-16b                     l1d_bank   GDS              +64.1     0         +18.7 (FF)      4 (4)     0      \-           bank_outline
+route-16b                     careen_l1d GDS              +69.2     0         +13.7 (FF)      1 (0)     0      \-           bank_outline
+signoff-30                    l1d_bank   slack, electric  +64.8     0         +17.4 (FF)      \-        \-     \-           bank_outline
+signoff-31                    careen_l1d slack, electric  +104.7    0         +13.1 (FF)      \-        \-     \-           bank_outline
+route-16c                     l1d_bank   GDS              +60.7     0         +18.7 (FF)      2 (0)     0      \-           bank_outline
+route-16c                     careen_l1d GDS              +88.9     0         +14.4 (FF)      0 (0)     0      \-           bank_outline
+signoff-32                    l1d_bank   slack, electric  +70.3     0         +18.5 (FF)      \-        \-     \-           bank_outline
+route-16d                     l1d_bank   GDS              +77.2     0         +19.3 (FF)      3 (2)     0      \-           bank_outline
+route-16d                     careen_l1d GDS              +106.5    0         +14.4 (FF)      3 (1)     0      \-           bank_outline
+signoff-33                    l1d_bank   slack, electric  +88.6     0         +18.6 (FF)      \-        \-     \-           bank_outline
+signoff-34                    careen_l1d slack, electric  +126.1    0         +14.2 (FF)      \-        \-     \-           bank_outline
+route-16                      careen_l1d GDS              +111.7    0         +14.3 (FF)      0 (0)     0      \-           bank_outline
+signoff-35                    careen_l1d slack, electric  +126.3    0         +14.1 (FF)      \-        \-     \-           bank_outline
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================
