@@ -103,70 +103,42 @@ proc rise_arrivals {corner pin clock rise} {
 }
 
 # REFERENCE REGISTER
-# A clock's mean arrival is the mean, over its rising-edge registers, of the
-# midpoint between early and late arrival at each corner. The reference is
-# the register whose midpoint lies nearest that mean at its worst corner,
-# and the port delays count from its early and late arrival. SRAMs and
-# registers that drive a clock are no sinks of the tree and are left out.
+# The reference is the register that the constraints' own port budgets count
+# from, so that the fixed delays give the signed-off slacks. The timer reads
+# constraints apart from this session, so the sign-off command's SDC helper
+# is sourced here again and asked for the same choice on the same timing
+# graph. A clock's mean arrival is the helper's too, and the sink count is
+# of its rising-edge registers, SRAMs aside.
+source /opt/signoff/sdc.tcl
 set lines {}
 foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   set rise [expr {[lindex [[get_clocks $clock] waveform] 0] * 1e12}]
-  set sinks {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] in $sram_masters} {
-      continue
-    }
-    set drives_clock 0
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      if {[llength [get_property $output clocks]] > 0} {
-        set drives_clock 1
-      }
-    }
-    if {!$drives_clock} {
-      lappend sinks $pin
-    }
-  }
-  if {[llength $sinks] == 0} {
-    puts "clock_reference: $clock reaches no register"
+  set words [at_mean_arrival $clock]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    puts "clock_reference: the helper gives $clock no reference register"
     exit 1
   }
+  set pin [lindex $words [expr {$at + 1}]]
+  set reference [get_full_name $pin]
 
-  foreach corner $corners {
-    set sum($corner) 0.0
-  }
-  set times {}
-  foreach pin $sinks {
-    set name [get_full_name $pin]
-    foreach corner $corners {
-      set found [rise_arrivals $corner $pin $clock $rise]
-      if {$found eq ""} {
-        puts "clock_reference: no rising arrival of $clock at $name at $corner"
-        exit 1
-      }
-      lassign $found early late
-      dict set times $name $corner [list $early $late]
-      set sum($corner) [expr {$sum($corner) + ($early + $late) / 2.0}]
+  set sinks 0
+  foreach sink [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $sink] ref_name] ni $sram_masters} {
+      incr sinks
     }
   }
-  foreach corner $corners {
-    set mean($corner) [expr {$sum($corner) / [dict size $times]}]
-  }
 
-  set ranked {}
-  dict for {name by_corner} $times {
-    set off 0.0
-    dict for {corner pair} $by_corner {
-      lassign $pair early late
-      set off [expr {max($off, abs(($early + $late) / 2.0 - $mean($corner)))}]
-    }
-    lappend ranked [list $off $name]
-  }
-  set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
   foreach corner $corners {
-    lassign [dict get $times $reference $corner] early late
+    set found [rise_arrivals $corner $pin $clock $rise]
+    if {$found eq ""} {
+      puts "clock_reference: no rising arrival of $clock at $reference at $corner"
+      exit 1
+    }
+    lassign $found early late
+    set mean [mean_clock_arrival $clock $corner]
     lappend lines [format "%-8s %-6s %-8s %-4s %8d %10.3f %10.3f %10.3f %s" $level $mode $clock $corner \
-      [dict size $times] $mean($corner) $early $late $reference]
+      $sinks $mean $early $late $reference]
   }
 }
 
