@@ -49,18 +49,18 @@ Release 1.1 puts clock gates on the macros and on the register groups that hold 
 - The bank's clock arcs are written again from the gated bank, and the top's delay buffers are matched to them.
 - The clock report gives each kind of gate's clock pin and registers at SS and FF, beside the ungated registers of each level (``make handoff-timing``).
 
-On route-14 the groups are:
+On route-16 (release 1.2) the groups are, from the tree stage's log (``build/pnr/top/8_clock_tree.log``: the delay buffers that each root gets, and the sinks of each tap's net):
 
 =============== ============================== ===========================================
 Group           Delay buffers                  Registers
 =============== ============================== ===========================================
-north 0-6       4, 3, 2, 2, 2, 3, 4            105, 157, 367, 276, 405, 213, 141
-south 1-5       4, 3, 2, 2, 3                  5, 15, 80, 66, 42 (ungated)
-gates south 0-7 2, 1, 1, 1, 1, 1, 2, 2         two gates and 128 registers each
-axi_clk         15 ungated, 12 gated           5 ungated, 54 behind three gates
+north 0-6       3, 2, 2, 3, 1, 3, 3            117, 255, 258, 198, 362, 150, 255
+south 1-6       3, 2, 2, 1, 2, 3               21, 36, 77, 66, 53, 24 (ungated)
+gates south 0-7 1 each                         two gates and 128 registers each
+axi_clk         14 ungated, 11 gated           5 ungated, 54 behind three gates
 =============== ============================== ===========================================
 
-The south taps of leaves 0, 6 and 7 and the north tap of leaf 7 have no ungated registers and are taken out.
+The south taps of leaves 0 and 7 and the north tap of leaf 7 have no ungated registers and are taken out. Earlier versions of this table gave route-14's groups, with south 1-5 only, and said that leaf 6 had no south tap, which no longer held from route-15 on.
 
 Tap arrivals
 ------------

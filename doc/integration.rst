@@ -1,7 +1,7 @@
 Careen-L1D integration
 ======================
 
-Careen-L1D is delivered as one hard block, ``careen_l1d``, of 718.848 x 180.630 um in ASAP7. It holds eight placed copies of the hardened bank ``l1d_bank`` (``u_bank0`` to ``u_bank7``) in one row between a north and a south strip. The load-store interface is on the north edge, the fill and eviction buses on the south edge, and AXI4-Lite and scan on the west edge. Signals route on M2 to M7 over the rails on M1, and M8 and M9 carry the supply mesh. The floorplan and clock tree are described in *Careen-L1D floorplan* and *Careen-L1D clock tree*, and the ports in *Careen-L1D interface*.
+Careen-L1D is delivered as one hard block, ``careen_l1d``, of 722.304 x 180.630 um in ASAP7. It holds eight placed copies of the hardened bank ``l1d_bank`` (``u_bank0`` to ``u_bank7``) in one row between a north and a south strip. The load-store interface is on the north edge, the fill and eviction buses on the south edge, and AXI4-Lite and scan on the west edge. Signals route on M2 to M7 over the rails on M1, and M8 and M9 carry the supply mesh. The floorplan and clock tree are described in *Careen-L1D floorplan* and *Careen-L1D clock tree*, and the ports in *Careen-L1D interface*.
 
 Release 1.1 is ``make signoff`` from a clean checkout of commit 7213a64 (route-15 at the top), which rebuilt both levels from the committed files and ran the sign-off command at each level, followed by the project's own checks (``runs/release_1_1.rst``, ``runs/reports/l1d_bank_signoff_1_1_route15.txt``, ``runs/reports/careen_l1d_signoff_1_1_route15.txt``). The bank gives ``SIGNOFF PASS``. The top passes every check but the command's gate simulation, which is open with a tool reason and for which ``make gatesim-top`` stands in, so the top is not signed off. Every figure below names its run. The static drop was judged with the top fed at all of its M9 pin shapes, since no bump map is given yet, and SRAM figures rest on typical-only views and are estimates.
 
@@ -16,7 +16,7 @@ File                                Contents
 ``careen_l1d.gds``                  top layout, with the banks' layout merged in
 ``l1d_bank.gds``                    bank layout
 ``careen_l1d.lef``                  top abstract: signal pins on their edges, obstructions on M1 to M8, ``VDD`` and ``VSS`` on M9
-``l1d_bank.lef``                    bank abstract, obstructions clipped to the outline
+``l1d_bank.lef``                    bank abstract, every pin and obstruction within the outline
 ``careen_l1d_SS.lib``, ``_TT``,     top timing model at each corner, with the clock tree's arcs, the banks timed by their own
 ``_FF``                             models
 ``l1d_bank_SS.lib``, ``_TT``,       bank timing model at each corner, with the clock tree's arcs of the bank's own tree
@@ -41,7 +41,7 @@ the same three
 =================================== ==========================================================================================
 
 - The SRAM macros have no GDS in the kit. They are empty cells in both GDS files, and must be taken as black boxes by their LEF.
-- The top's abstract blocks M8 too, since it carries the supply mesh. Its M9 straps run from the south die edge to the north one and end on them. The hand-off checks that every pin and obstruction of the abstract, and every shape of the GDS down to the cells' own layers, lies within the outline. The core stops two rows short of the north and south edges, which only the M9 straps and the pins cross (*Careen-L1D floorplan*, section Power grid). The bank's own GDS reaches up to 23 nm past its north and south edges, into the top's keep-out at each bank end.
+- The top's abstract blocks M8 too, since it carries the supply mesh. Its M9 straps run from the south die edge to the north one and end on them. The hand-off checks that every pin and obstruction of the abstract, and every shape of the GDS down to the cells' own layers, lies within the outline. The core stops two rows short of the north and south edges, which only the M9 straps and the pins cross (*Careen-L1D floorplan*, section Power grid). The bank's core stops two rows short of its north and south edges in the same way, its abstract is written unclipped, and the hand-off copies the bank's GDS only after the same check of every shape against the bank's die. The top keeps its rows 0.54 um from each bank's north and south edges, because the top's own rails and end cells reach up to 23 nm past their rows (*Careen-L1D floorplan*, section Keep-outs).
 - The timing models are written one corner to a session from constraints without ``set_driving_cell``, so the fast model keeps the fast clock-to-output and the inputs see an ideal edge. The top's models time the layout's own extraction, while the SPEF files are those of the sign-off run, which reads about 8% less wire capacitance.
 - The flat netlist is proven equal to the hierarchical one by the equivalence checker (``make equiv-handoff``), with the scan ports on both sides and ``scan_en`` free, so the chains are compared too. Both are written from the sign-off run's netlists.
 - The SPEF of both levels come from the sign-off run's extraction, which serves SS and FF alike, so the two corners' files are the same. Flat timing reads the bank's file once under each instance path (``read_spef -path``).
