@@ -92,9 +92,12 @@ set placement_density_margin 0.25
 # banks take no cells until fill, and the placer spreads cells wherever the
 # routes fill past this share of the reserved capacity. With the wider banks
 # of release 1.2, a 2.7 um band and a target of 0.65 left single edges a
-# track over the reserve just above the band and beside the north pins.
+# track over the reserve just above the band and beside the north pins; the
+# 3.24 um band alone clears them. A target of 0.6 spread the strip's cells
+# further and cost the top 0.36 mW more on the workload (route-17e against
+# route-16), over its 8.2 mW share.
 set strip_clear_band 3.240
-set routability_target 0.60
+set routability_target 0.65
 
 # SCAN
 set scan_map {
