@@ -49,13 +49,13 @@ Release 1.1 puts clock gates on the macros and on the register groups that hold 
 - The bank's clock arcs are written again from the gated bank, and the top's delay buffers are matched to them.
 - The clock report gives each kind of gate's clock pin and registers at SS and FF, beside the ungated registers of each level (``make handoff-timing``).
 
-On route-16 (release 1.2) the groups are, from the tree stage's log (``build/pnr/top/8_clock_tree.log``: the delay buffers that each root gets, and the sinks of each tap's net):
+On route-17 (release 1.2) the groups are, from the tree stage's log (``build/pnr/top/8_clock_tree.log``: the delay buffers that each root gets, and the sinks of each tap's net):
 
 =============== ============================== ===========================================
 Group           Delay buffers                  Registers
 =============== ============================== ===========================================
-north 0-6       3, 2, 2, 3, 1, 3, 3            117, 255, 258, 198, 362, 150, 255
-south 1-6       3, 2, 2, 1, 2, 3               21, 36, 77, 66, 53, 24 (ungated)
+north 0-6       4, 3, 1, 2, 3, 3, 3            114, 180, 333, 253, 423, 166, 185
+south 1-6       3, 3, 2, 2, 2, 3               16, 19, 65, 56, 50, 12 (ungated)
 gates south 0-7 1 each                         two gates and 128 registers each
 axi_clk         14 ungated, 11 gated           5 ungated, 54 behind three gates
 =============== ============================== ===========================================

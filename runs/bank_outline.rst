@@ -32,9 +32,9 @@ Setup is the worst slack at SS after the last repair stage (bank stage 14, top s
 - Route-16a failed the bank's electrical check on 30 pins of the ``scan_en`` tree, up to 0.371 ns against 0.32 ns at SS (``rebuffer34`` drove 29 loads, one of them 60 um away). Both modes hold ``scan_en`` by case analysis, so the layout's timer gave the tree no slew, and repair never saw it. Stage 12 now lifts the case for its slew repair, as the top's stage 10 already did, and puts it back after.
 - Route-16b's top failed electrical in shift mode alone, with ``u_bank3/rst_n`` at 0.597 ns against the bank model's 0.255 ns and two capacitance faults on repair buffers. Its global route had also left one M4 edge over the reserve at x = 200 um, just above the north strip's clear band. The layout's timer saw no violation in either mode. We did not find the cause before the next change replaced this layout, and no later layout showed it.
 - Route-16c, with two empty rows in the bank as at the top, keeps the bank's height of release 1.1 and puts the die within 0.03% of 4:1. Its bank failed ``port_buffers``: timing repair at stage 9 had joined an AND gate and a hold buffer to the ``rst_n`` port's net, ahead of its buffer. Stage 9 now marks every buffered port net (407) as not to be touched.
-- Route-16d passed both checks at both levels, but its top's first global route left three edges a track over the reserve (one after the repair), on M2 and M4 just above the 2.7 um clear band over banks 1 and 2 and beside the north pins. The router ends its rounds once every over-full edge has free tracks, so we spread the strip's lowest cells instead: the band grows to 12 rows (3.24 um) and the routability-driven placement aims at 0.6 of the reserved capacity. Route-16 then ended both global routes with no edge over the reserve.
+- Route-16d passed both checks at both levels, but its top's first global route left three edges a track over the reserve (one after the repair), on M2 and M4 just above the 2.7 um clear band over banks 1 and 2 and beside the north pins. The router ends its rounds once every over-full edge has free tracks, so we spread the strip's lowest cells instead: the band grows to 12 rows (3.24 um) and the routability-driven placement aims at 0.6 of the reserved capacity. Route-16 then ended the top's first global route and its repair with no edge over the reserve; the bank's stayed at 3 (2), each with free tracks.
 
-Route-16 is the layout of release 1.2. A clean clone of its commit built the same bank and top DEFs, byte for byte, as the working tree.
+Route-16 was the first cut of release 1.2. A clean clone of its commit built the same bank and top DEFs, byte for byte, as the working tree. Its top's own power came out over its share, and route-17 keeps its bank and its band but takes the top's routability target of 0.65 again, which alone was enough for a global route with no edge over the reserve (``runs/top_power_1_2.rst``). Route-17 is the layout of release 1.2.
 
 Not checked
 -----------

@@ -93,4 +93,4 @@ Open points and what was not run
 - The project's simulator runs the RTL to other transaction counts than sign-off's simulator, on both benches alike. The main bench's workload run returns 6,861 loads there against 6,870, and the eviction bench's ``evict_clear +seed=1`` run has 446 hits and 452 conflicts against 474 and 385. Every run that we compared passes in both, and the cause was not found. It may be an ordering race in the benches or the RTL that the two resolve differently.
 - The extra benches still drive the DUT straight from their interfaces.
 - Coverage, the other sign-off checks, ``make ci`` and ``make check-faults`` as a whole were not run. ``check-faults`` would rebuild synthesis and layout here. Its two new cases were run by hand and failed with the messages that it expects.
-- ``signoff/pending`` still held the row ``careen_l1d:gatesim`` during these runs. It was removed in 8f000fb, the code of release 1.2.
+- ``signoff/pending`` still held the row ``careen_l1d:gatesim`` during these runs. It was removed in 8f000fb, whose bench and pending list release 1.2 keeps.

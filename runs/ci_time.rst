@@ -63,6 +63,11 @@ A run (ci-5) from a clean clone of commit 40c1df9 with an empty home folder pass
 
 A run (ci-6) from a clean clone of commit a21b832, the second cut of release 1.1 with the GDS outline check's fault case, with an empty home folder and nothing else running, passed all 17 steps in 10.5 minutes (629 s, the mutant step 628 s of them).
 
+On release 1.2
+--------------
+
+A run (ci-7) from a clean clone of commit f07ee8b, the code of release 1.2's first cut (route-16) with the hand-off's reference fix, with an empty home folder, passed all 17 steps in 12.6 minutes (753 s, the mutant step 752 s of them). The bank's sign-off run of ``runs/release_1_2.rst`` ran beside it at four cores, and the deck's draws with seed 11 on the bank (two cores) and seed 23 on the top (four).
+
 Not measured and still open
 ---------------------------
 

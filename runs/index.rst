@@ -113,4 +113,33 @@ signoff-33                    l1d_bank   slack, electric  +88.6     0         +1
 signoff-34                    careen_l1d slack, electric  +126.1    0         +14.2 (FF)      \-        \-     \-           bank_outline
 route-16                      careen_l1d GDS              +111.7    0         +14.3 (FF)      0 (0)     0      \-           bank_outline
 signoff-35                    careen_l1d slack, electric  +126.3    0         +14.1 (FF)      \-        \-     \-           bank_outline
+signoff-36                    l1d_bank   full sign-off    +88.6     0         +18.6 (FF)      \-        0      3,356.7      release_1_2
+signoff-37                    careen_l1d full sign-off    +126.3    0         +14.1 (FF)      \-        0      \-           release_1_2
+flat-12                       both       sign-off netlist +110.2    0         +14.1 (FF)      \-        \-     29,819.4     release_1_2
+release-4                     l1d_bank   release bars     +88.6     0         +18.6 (FF)      \-        0      3,356.7      release_1_2
+signoff-38                    l1d_bank   deck, seed 11    \-        \-        \-              \-        0      \-           release_1_2
+signoff-39                    careen_l1d deck, seed 23    \-        \-        \-              \-        0      \-           release_1_2
+signoff-40                    careen_l1d deck, seed 11    \-        \-        \-              \-        0      \-           release_1_2
+signoff-41                    careen_l1d power, route-15  \-        \-        \-              \-        \-     \-           top_power_1_2
+signoff-42                    careen_l1d power, route-15  \-        \-        \-              \-        \-     \-           top_power_1_2
+route-17a                     careen_l1d GDS              +114.1    0         +14.5 (FF)      0 (0)     0      \-           top_power_1_2
+route-17b                     careen_l1d GDS              +106.5    0         +12.0 (FF)      0 (0)     0      \-           top_power_1_2
+route-17c                     careen_l1d GDS              +97.7     0         +12.2 (FF)      0 (0)     0      \-           top_power_1_2
+route-17d                     careen_l1d GDS              +106.5    0         +14.4 (FF)      3 (1)     0      \-           top_power_1_2
+route-17e                     careen_l1d GDS              +49.7     0         +13.9 (FF)      0 (0)     0      \-           top_power_1_2
+route-17f                     careen_l1d GDS              +106.2    0         +13.9 (FF)      0 (0)     0      \-           top_power_1_2
+route-17g                     careen_l1d GDS              +74.5     0         +12.5 (FF)      0 (0)     0      \-           top_power_1_2
+route-17h                     careen_l1d GDS              +70.6     0         +14.3 (FF)      0 (0)     0      \-           top_power_1_2
+route-17i                     careen_l1d GDS              +107.1    0         +12.9 (FF)      0 (0)     0      \-           top_power_1_2
+signoff-43                    careen_l1d slack, electric  +119.6    0         +11.9 (FF)      \-        \-     \-           top_power_1_2
+signoff-44                    careen_l1d slack, electric  +93.5     0         +13.9 (FF)      \-        \-     \-           top_power_1_2
+signoff-45                    l1d_bank   full sign-off    +88.6     0         +18.6 (FF)      \-        0      3,356.7      release_1_2
+signoff-46                    careen_l1d record, partial  +93.5     0         +13.9 (FF)      \-        \-     \-           release_1_2
+signoff-47                    careen_l1d deck, seed 11    \-        \-        \-              \-        0      \-           release_1_2
+signoff-48                    careen_l1d deck, seed 23    \-        \-        \-              \-        0      \-           release_1_2
+route-17                      l1d_bank   GDS              +77.2     0         +19.3 (FF)      3 (2)     0      \-           release_1_2
+route-17                      careen_l1d GDS              +49.7     0         +13.9 (FF)      0 (0)     0      \-           release_1_2
+signoff-49                    l1d_bank   full sign-off    +88.6     0         +18.6 (FF)      \-        0      3,356.7      release_1_2
+signoff-50                    careen_l1d full sign-off    +93.5     0         +13.9 (FF)      \-        0      \-           release_1_2
+flat-13                       both       sign-off netlist +50.7     0         +13.9 (FF)      \-        \-     29,714.9     release_1_2
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================

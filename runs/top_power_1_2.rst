@@ -49,7 +49,7 @@ route-17i  route-17e with slew margin 10%               0 (0)    +107.1    +12.9
 
 - The routability target moves the power most: at 0.6 the placer spreads the strip's cells further from the bank pins and the request buses, and the repairs buffer the longer nets. The 3.24 um band alone keeps the global route clear of edges over the reserve, which was the reason for both changes of route-16.
 - The margins and the target do not add: route-17g and route-17i each take one more change on top of route-17e and come out 0.2 to 0.4 mW higher, and route-17c is higher than either of its parts. Power here moves by a few tenths of a milliwatt between placements of nearby settings, so these trials show the direction of the target, not a rule.
-- Route-17b and route-17e passed the command's slack and electrical checks (signoff-52: +119.6 ps setup, +11.9 ps hold; signoff-53: +93.5 ps, +13.9 ps).
+- Route-17b and route-17e passed the command's slack and electrical checks (signoff-43: +119.6 ps setup, +11.9 ps hold; signoff-44: +93.5 ps, +13.9 ps).
 
 Route-17e is the layout of release 1.2, built again from its commit as route-17 with the same DEF, byte for byte. Its 8.14 mW lies 0.06 mW under the target. The figure is exact for this layout, since every stage repeats at its thread count, but a later change to the top's placement or repair should measure it again.
 
