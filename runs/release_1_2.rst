@@ -16,12 +16,12 @@ A clean clone of f07ee8b, placed where the lock check finds the locked limits, w
    PASS  mutants      2 of 2 items passed, 4146 s
    SIGNOFF PASS careen_l1d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The top's gate simulation passed all 24 runs in the command on the release layout, and ``make gatesim-top`` passed every run on the synthesized and final netlists. The top's power check gave the block 154.16 mW, of which the banks take 8 x 18.21 mW, which leaves 8.50 mW for the top's own logic, over the 8.2 mW of its share. The command's limits bound the block (189 mW) and not the share, so it passed. ``runs/top_power_1_2.rst`` finds the cause and the fix, and the figures of route-16 are in the table of the second cut below.
+The top's gate simulation passed all 24 runs in the command on route-16, and ``make gatesim-top`` passed every run on the synthesized and final netlists. The top's power check gave the block 154.16 mW, of which the banks take 8 x 18.21 mW, which leaves 8.50 mW for the top's own logic, over the 8.2 mW of its share. The command's limits bound the block (189 mW) and not the share, so it passed. ``runs/top_power_1_2.rst`` finds the cause and the fix, and the figures of route-16 are in the table of the second cut below.
 
 First cut: hand-off
 -------------------
 
-``make handoff`` on the runs of ``make signoff`` built every view in three minutes. The hand-off SDC gave flat timing's worst slacks within 0.04 ps in a fresh session. An earlier clone of 8f000fb, in the session before, had stopped there with the hand-off's setup slack at SS 1.62 ps off flat timing's, over the 1.0 ps allowed: the hand-off's own search for the reference register had taken a register in ``u_bank5`` whose arrival lay as near the mean as the helper's choice in ``u_bank3``. Commit f07ee8b takes the helper's own choice (*Careen-L1D integration*, Constraints for chip integration). That earlier run's log is lost with its machine.
+``make handoff`` on the runs of ``make signoff`` built every view in three minutes. The hand-off SDC gave flat timing's worst slacks within 0.04 ps in a fresh session. An earlier clone of 8f000fb had stopped there with the hand-off's setup slack at SS 1.62 ps off flat timing's, over the 1.0 ps allowed: the hand-off's own search for the reference register had taken a register in ``u_bank5`` whose arrival lay as near the mean as the sign-off SDC helper's choice in ``u_bank3``. Commit f07ee8b takes the SDC helper's own choice (*Careen-L1D integration*, Constraints for chip integration). That earlier run's log is lost with its machine.
 
 First cut: release bars
 -----------------------
@@ -116,11 +116,16 @@ Second cut: hand-off
 Second cut: release bars
 ------------------------
 
-A clean clone of 7fd5663 ran ``make release`` beside the sign-off run. Its bank's run passed, the record check comparing 18 figures with the committed ``runs/signoff.csv`` (release-5, ``runs/reports/l1d_bank_release_1_2.txt``). Its top's run was held at its start until the sign-off run's top had ended, since the two runs together would not fit the machine's memory (one whole top run keeps about 23 GB), and then ran alone (``runs/reports/careen_l1d_release_1_2.txt``):
+A clean clone of 7fd5663, placed where the lock check finds the locked limits, with an empty build folder, ran ``make release`` beside the sign-off run, rebuilding both levels (the same DEFs). Its bank's run passed, the record check comparing 18 figures with the committed ``runs/signoff.csv`` (release-5, ``runs/reports/l1d_bank_release_1_2.txt``). Its top's run was held at its start until the sign-off run's top had ended, since the two runs together would not fit the machine's memory (one whole top run keeps about 23 GB), and then ran alone (``runs/reports/careen_l1d_release_1_2.txt``):
 
 ::
 
-@RELEASE_LINES@
+   PASS  gatesim      24 of 24 items passed, 1798 s
+   PASS  mutants      2 of 2 items passed, 4031 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS careen_l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The bank's run ended with ``SIGNOFF PASS l1d_bank: 29 passed``. The top's run was stopped at 07:41, a second after it started, and went on at 08:18, when the sign-off run's top had ended. ``make release`` took 129 minutes with that wait. Release 1.2 is signed off at both levels, with nothing on the pending list.
 
 Second cut: deck draws
 ----------------------

@@ -4,7 +4,7 @@ Careen-L1D is the 64 KB, four-way, sum-addressed L1 data cache of one server cor
 
 ![Careen-L1D, routed](doc/images/careen_l1d_small.png)
 
-**Status: release 1.2 is signed off at both levels.** From clean checkouts, `make signoff` of commit 253ea4d gave SIGNOFF PASS for the bank partition `l1d_bank` (28 passed, signoff-49) and for the top `careen_l1d` (29 passed, signoff-50) on route-17, and the project's own checks passed on the same runs (flat-13). `make release` of commit 7fd5663, whose code is that of 253ea4d, gave SIGNOFF PASS with the release bars at both levels (29 and 30 passed, release-5), and `make handoff` built every view (`runs/release_1_2.rst`). The top's gate simulation now passes in the sign-off command (24 of 24), since the testbench passes every class-driven input through a module variable (`runs/bench_port_copies.rst`), and no row is pending. Release 1.1 (commit 7213a64) is not signed off at the top, where that gate simulation stood open with a `tool:` reason; release 1.0 (commit 9851da9) is signed off. Both still build from their commits.
+**Status: release 1.2 is signed off at both levels.** From clean checkouts, `make signoff` of commit 253ea4d gave SIGNOFF PASS for the bank partition `l1d_bank` (28 passed, signoff-49) and for the top `careen_l1d` (29 passed, signoff-50) on route-17, and the project's own checks passed on the same runs (flat-13). `make release` of commit 7fd5663, whose code is that of 253ea4d, gave SIGNOFF PASS with the release bars at both levels (29 and 30 passed, release-5), and `make handoff` built every view (`runs/release_1_2.rst`). The top's gate simulation now passes in the sign-off command (24 of 24), since the testbench passes every class-driven input through a module variable (`runs/bench_port_copies.rst`), and no row is pending. Release 1.1 (commit 7213a64) is not signed off at the top, where that gate simulation stood open with a `tool:` reason; release 1.0 (commit 9851da9) is signed off. A clean clone of 7213a64 was built to GDS again for `runs/top_power_1_2.rst`; 9851da9 was not rebuilt for this release.
 
 ## Targets and results
 
@@ -89,4 +89,4 @@ Release 1.2 is the code of commit 253ea4d (route-17), with 7fd5663 adding the fi
 
 Release 1.1 is the code of commit 7213a64. From a clean checkout, `make signoff` gave SIGNOFF PASS for the bank and SIGNOFF OPEN for the top, whose one open check was the command's gate simulation with its `tool:` reason, and `make release` failed at the top on that check alone (29 passed), which a release cannot leave open. Release 1.1 is therefore not signed off at the top (`runs/release_1_1.rst`). Its power figures rest on an activity in which the testbench's class-driven inputs never moved, as above.
 
-Release 1.0 is commit 9851da9. From a clean checkout of it, `make release` gave SIGNOFF PASS with the release bars at both levels, and `make handoff` built every view (`runs/release.rst`, `runs/reports/l1d_bank_release.txt`, `runs/reports/careen_l1d_release.txt`). It still builds from its commit.
+Release 1.0 is commit 9851da9. From a clean checkout of it, `make release` gave SIGNOFF PASS with the release bars at both levels, and `make handoff` built every view (`runs/release.rst`, `runs/reports/l1d_bank_release.txt`, `runs/reports/careen_l1d_release.txt`).
