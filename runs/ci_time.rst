@@ -68,6 +68,8 @@ On release 1.2
 
 A run (ci-7) from a clean clone of commit f07ee8b, the code of release 1.2's first cut (route-16) with the hand-off's reference fix, with an empty home folder, passed all 17 steps in 12.6 minutes (753 s, the mutant step 752 s of them). The bank's sign-off run of ``runs/release_1_2.rst`` ran beside it at four cores, and the deck's draws with seed 11 on the bank (two cores) and seed 23 on the top (four).
 
+A run (ci-8) from a clean clone of commit 555260c, whose code is that of release 1.2 (253ea4d), with an empty home folder and nothing else running, passed all 17 steps in 9.8 minutes (586 s, the mutant step 585 s of them).
+
 Not measured and still open
 ---------------------------
 

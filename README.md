@@ -85,7 +85,7 @@ The project needs the `signoff` command, the ASAP7 kit in `$FLOW_HOME/platforms/
 
 ## Releases
 
-Release 1.2 is the code of commit 253ea4d (route-17), with 7fd5663 adding the figures that its release bars compare with. It replaces a first cut, route-16 (commit f07ee8b), which gave SIGNOFF PASS at both levels under `make signoff` but put the top's own power at 8.50 mW, over its share. From clean checkouts, `make signoff` of 253ea4d gave SIGNOFF PASS at both levels and the project's own checks passed, `make handoff` built every view of [doc/integration.rst](doc/integration.rst), and `make release` of 7fd5663 gave SIGNOFF PASS with the release bars at both levels (`runs/release_1_2.rst`). A clean-clone CI run (`make ci`) of commit f07ee8b, the first cut, passed its 17 steps in 12.6 minutes (ci-7, `runs/ci_time.rst`); the run on the release code is ci-8 there.
+Release 1.2 is the code of commit 253ea4d (route-17), with 7fd5663 adding the figures that its release bars compare with. It replaces a first cut, route-16 (commit f07ee8b), which gave SIGNOFF PASS at both levels under `make signoff` but put the top's own power at 8.50 mW, over its share. From clean checkouts, `make signoff` of 253ea4d gave SIGNOFF PASS at both levels and the project's own checks passed, `make handoff` built every view of [doc/integration.rst](doc/integration.rst), and `make release` of 7fd5663 gave SIGNOFF PASS with the release bars at both levels (`runs/release_1_2.rst`). A clean-clone CI run (`make ci`) of commit 555260c, whose code is that of 253ea4d, passed its 17 steps in 9.8 minutes (ci-8, `runs/ci_time.rst`).
 
 Release 1.1 is the code of commit 7213a64. From a clean checkout, `make signoff` gave SIGNOFF PASS for the bank and SIGNOFF OPEN for the top, whose one open check was the command's gate simulation with its `tool:` reason, and `make release` failed at the top on that check alone (29 passed), which a release cannot leave open. Release 1.1 is therefore not signed off at the top (`runs/release_1_1.rst`). Its power figures rest on an activity in which the testbench's class-driven inputs never moved, as above.
 
