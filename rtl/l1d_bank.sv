@@ -124,7 +124,6 @@ module l1d_bank #(
       fill_valid_q <= 1'b0;
       evict_go_q <= 1'b0;
       evict_req_q <= 1'b0;
-      inject_req_q <= 1'b0;
     end else begin
       ld0_sel_q <= ld0_sel;
       ld1_sel_q <= ld1_sel;
@@ -132,7 +131,6 @@ module l1d_bank #(
       fill_valid_q <= fill_valid;
       evict_go_q <= evict_go;
       evict_req_q <= evict_req;
-      inject_req_q <= inject_req;
     end
   end
 
@@ -157,6 +155,7 @@ module l1d_bank #(
     fill_utag_q <= fill_utag;
     fill_data_q <= fill_data;
     way_disable_q <= way_disable;
+    inject_req_q <= inject_req;
     inject_bit_a_q <= inject_bit_a;
     inject_bit_b_q <= inject_bit_b;
     inject_double_q <= inject_double;
@@ -531,12 +530,9 @@ module l1d_bank #(
     end
   end
 
+  // The acknowledge keeps its state across rst_n, so that an injected write stays the only one. It falls with the request.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      inject_ack <= 1'b0;
-    end else begin
-      inject_ack <= inject_req_q & (inject_ack | inject_now);
-    end
+    inject_ack <= inject_req_q & (inject_ack | inject_now);
   end
 
   // WRITE DATA

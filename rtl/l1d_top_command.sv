@@ -46,16 +46,13 @@ module l1d_top_command (
   assign clear = clear_req & ~clear_ack;
 
   // INJECTION
+  // The clk side of the handshake is cleared by axi_rst_n alone, through the request, so that a command done before
+  // rst_n stays done after it and a command not yet done is carried out after it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_inject_req <= 8'b0;
-      inject_ack <= 1'b0;
-    end else begin
-      for (int bank = 0; bank < 8; bank++) begin
-        bank_inject_req[bank] <= inject_req & (inject_bank == bank[2:0]);
-      end
-      inject_ack <= |bank_inject_ack;
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_inject_req[bank] <= inject_req & (inject_bank == bank[2:0]);
     end
+    inject_ack <= |bank_inject_ack;
   end
 
   always_ff @(posedge clk) begin

@@ -120,20 +120,27 @@ module l1d_top_config (
 
   // INJECTION COMMAND
   // Arm reads as set until the clk side has dropped its acknowledge. A new command could otherwise meet the old acknowledge and be lost.
-  logic inject_armed;
-  logic inject_write;
+  // After axi_rst_n a dropped request can still raise that acknowledge for four clk cycles. It is not read as arm then, and a command written meanwhile waits as pending.
+  logic       inject_armed;
+  logic       inject_write;
+  logic       inject_pending;
+  logic       inject_start;
+  logic [1:0] inject_settle;    // axi_clk cycles since axi_rst_n, counted down
 
-  assign inject_armed = inject_req | inject_ack;
+  assign inject_armed = inject_req | inject_pending | (inject_ack & ~inject_settle[1]);
   assign inject_write = write & (cfg_awaddr[11:2] == ADDRESS_INJECT) & ~inject_armed;
+  assign inject_start = ((inject_write & cfg_wdata[0]) | inject_pending) & ~inject_ack & ~inject_settle[1];
 
   // The request level also falls on the acknowledge, and stays on the ungated clock.
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
+      inject_settle <= 2'b11;
+      inject_pending <= 1'b0;
       inject_req <= 1'b0;
-    end else if (inject_write) begin
-      inject_req <= cfg_wdata[0];
-    end else if (inject_ack) begin
-      inject_req <= 1'b0;
+    end else begin
+      inject_settle <= {inject_settle[0], 1'b0};
+      inject_pending <= ((inject_write & cfg_wdata[0]) | inject_pending) & ~inject_start;
+      inject_req <= inject_start | (inject_req & ~inject_ack);
     end
   end
 

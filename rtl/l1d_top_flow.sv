@@ -65,7 +65,6 @@ module l1d_top_flow (
   logic [FILL_WRITE:1] fill_stage;          // cycles after fill_valid
   logic [7:0] fill_stage_set [FILL_WRITE:1];
   logic [1:0] fill_stage_way [FILL_WRITE:1];
-  logic       evict_data_valid_q;
 
   // ACCEPTANCE
   logic fill_accept;
@@ -75,7 +74,6 @@ module l1d_top_flow (
   assign lsu_st_ready = lsu_st_ready_q & rst_n;
   assign fill_ready = fill_ready_q & rst_n;
   assign evict_ready = evict_ready_q & rst_n;
-  assign evict_data_valid = evict_data_valid_q & rst_n;
 
   assign fill_accept = fill_valid & fill_ready;
   assign evict_accept = evict_valid & evict_ready;
@@ -119,7 +117,7 @@ module l1d_top_flow (
       evict_req_age <= 2'b0;
       evict_stage <= '0;
       fill_stage <= '0;
-      evict_data_valid_q <= 1'b0;
+      evict_data_valid <= 1'b0;
     end else begin
       lsu_ready_q <= 1'b1;
       lsu_st_ready_q <= ~(|mb_high) & ~waiting_next & ~fill_held_next;
@@ -132,7 +130,7 @@ module l1d_top_flow (
       evict_req_age <= {evict_req_age[0], evict_req_q};
       evict_stage <= {evict_stage[EVICT_RETURN-1:1], evict_go_q};
       fill_stage <= {fill_stage[FILL_WRITE-1:1], fill_send_q};
-      evict_data_valid_q <= evict_stage[EVICT_RETURN];
+      evict_data_valid <= evict_stage[EVICT_RETURN];
     end
   end
 

@@ -34,9 +34,10 @@ module l1d_top_line (
   // EVICTION DATA
   logic evict_gated_clk;
 
+  // A line due in the first reset cycle is not loaded, since its valid is cleared.
   l1d_clock_gate u_evict_gate (
     .clk       (clk),
-    .enable    (evict_return),
+    .enable    (evict_return & rst_n),
     .scan_en   (scan_en),
     .gated_clk (evict_gated_clk)
   );

@@ -62,8 +62,13 @@ module l1d_top_response (
     end
   end
 
+  // Cleared in reset with the valid, so that no data is shown without it.
   always_ff @(posedge clk) begin
-    data <= response[63:0];
+    if (!rst_n) begin
+      data <= 64'b0;
+    end else begin
+      data <= response[63:0];
+    end
   end
 
 endmodule
