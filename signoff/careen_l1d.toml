@@ -94,3 +94,10 @@ top = "careen_l1d_gating_tb"
 files = ["tb/l1d_model_pkg.sv", "tb/careen_l1d_gating_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=reset_clk +seed=1", "+test=reset_axi +seed=2", "+test=valid_reset +seed=3", "+test=idle_error +seed=4"]
+
+[[extra_bench]]
+top = "careen_l1d_reset_tb"
+files = ["tb/l1d_model_pkg.sv", "tb/careen_l1d_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=inject_rst +seed=1", "+test=inject_axi_rst +seed=2", "+test=evict_rst +seed=3", "+test=load_rst +seed=4",
+            "+test=clear_rst +seed=5"]
