@@ -144,4 +144,5 @@ signoff-50                    careen_l1d full sign-off    +93.5     0         +1
 flat-13                       both       sign-off netlist +50.7     0         +13.9 (FF)      \-        \-     29,714.9     release_1_2
 release-5                     l1d_bank   release bars     +88.6     0         +18.6 (FF)      \-        0      3,356.7      release_1_2
 release-5                     careen_l1d release bars     +93.5     0         +13.9 (FF)      \-        0      \-           release_1_2
+rates-1                       careen_l1d RTL simulation   \-        \-        \-              \-        \-     \-           store_rates
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================
