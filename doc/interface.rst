@@ -19,8 +19,15 @@ axi_rst_n  \-      synchronous reset of every axi_clk register, active low
 
 A reset of one domain clears that domain's registers alone:
 
-- ``rst_n`` low clears the valid bits (every line becomes invalid), the clk copy of the way-disable mask until it is copied again from WAY_DISABLE after the reset, the merge buffers (stores accepted but not yet written to the arrays are lost), every request in flight (no response comes for a load accepted before the reset), the error log and counts, and the clk side of the command handshakes. While ``rst_n`` is low, ``lsu_ready``, ``lsu_st_ready``, ``fill_ready`` and ``evict_ready`` are low, from the first cycle in which ``rst_n`` is low. The response outputs are registered, so the response of a load or eviction accepted before the reset can still appear in that first cycle, and every response valid is low from the second. The array contents are not cleared.
-- ``axi_rst_n`` low returns the AXI4-Lite registers to their reset values and drops any command that waits for its acknowledge. While it is low, ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low, and ``cfg_bvalid`` and ``cfg_rvalid`` are low, from the first cycle in which it is low. The clk-side copy of the way-disable mask follows the reset value within four ``clk`` cycles.
+- ``rst_n`` low clears the valid bits (every line becomes invalid), the merge buffers (stores accepted but not yet written to the arrays are lost), every request in flight, the error log and counts, and the clk side of the ERR_CLEAR handshake. The array contents are not cleared. While ``rst_n`` is low, ``lsu_ready``, ``lsu_st_ready``, ``fill_ready`` and ``evict_ready`` are low, from the first cycle in which ``rst_n`` is low.
+
+  The response outputs are registered, so a response due in the first cycle of the reset still appears in that cycle, and every response valid is low from the second. The LSU must ignore a load response in that first cycle, because the reset clears its ECC flags in the next cycle. An eviction response in that first cycle is whole: ``evict_data_valid`` is high with its ``evict_data`` and ``evict_error``. No response comes for a load or eviction due after that cycle, and ``evict_data`` keeps the last line returned. The reset clears the load data registers as well, so the load outputs are low with ``rvalid`` (see Load response).
+
+  The clk copy of the way-disable mask (``lsu_way_disable``) is 0 from the second cycle of the reset until the first cycle after it, and equals WAY_DISABLE again from the next cycle, so every load accepted after the reset sees WAY_DISABLE.
+
+  ``rst_n`` does not cancel an INJECT command, and a command still corrupts exactly one write. A command whose write was done before the reset stays done. A command whose write is not done when the reset starts corrupts the next array write of its bank, which is the first write after the reset unless one falls in the first cycle of the reset. A clear whose handshake the reset cuts short is carried out again after the reset, on the log that the reset has already cleared.
+
+- ``axi_rst_n`` low returns the AXI4-Lite registers to their reset values and drops any command that waits for its acknowledge. A dropped INJECT command can still corrupt a write of its bank in the first four ``clk`` cycles from the start of the reset. While ``axi_rst_n`` is low, ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low, and ``cfg_bvalid`` and ``cfg_rvalid`` are low, from the first cycle in which it is low. The clk-side copy of the way-disable mask follows the reset value within four ``clk`` cycles. Loads accepted from 8 ``clk`` cycles after the first cycle of the reset see it, and for loads accepted from that first cycle until then the order is free.
 
 A ready output that was low during a reset rises within two ``clk`` cycles (four for the AXI readies, counted in ``clk``) after the reset ends, and a transfer can be made in the first cycle in which it is high.
 
@@ -84,11 +91,13 @@ A load accepted in cycle t returns in cycle t+5 with ``lsu_ldN_rvalid`` high, an
 - miss: ``hit``, ``conflict``, ``way`` and ``data`` low. No valid, enabled way's micro-tag matched.
 - conflict: ``conflict`` high, ``hit``, ``way`` and ``data`` low. The load must be replayed.
 
-A load returns conflict when the other load port took the same bank in the same cycle (port 0 wins), or when its bank was taken in the cycle of its array read by a fill, an eviction, or a store drain that was due ahead of loads (merge buffer at its high-water mark, an eviction waiting on the entry, or an entry older than 64 cycles).
+A load returns conflict when the other load port took the same bank in the same cycle (port 0 wins), or when its bank was taken in the cycle of its array read by a fill, an eviction, or a store drain that was due ahead of loads (merge buffer at its high-water mark, an eviction waiting on the entry, or an entry whose age has reached 64).
 
-The ECC flags of cycle t+6 belong to a hit of cycle t+5 and are low after a miss or a conflict. ``ecc_error`` is high for any error in the 72-bit word that was read, and ``ecc_fatal`` is high as well when the error is uncorrectable. The data of a hit with an error is the raw word, not corrected. A correctable error starts a scrub of that word in its bank, and the LSU is expected to replay the load. An uncorrectable error is not repaired, and the LSU must not replay it. Flags are low when every byte the load returns came from the merge buffer (see Ordering). When a replayed load sees a correctable error on the same word again (a stuck cell that a scrub cannot repair), the LSU side must evict the line, which returns corrected data, and refill it into another way. If the line has already been evicted by then, the load is simply replayed.
+In every cycle in which ``lsu_ldN_rvalid`` is low, ``lsu_ldN_data``, ``lsu_ldN_way``, ``lsu_ldN_hit`` and ``lsu_ldN_conflict`` are low.
 
-The micro-tag is bits 21:14 of the load's address sum. A way hits when its stored micro-tag equals it, its valid bit is set and its bit of the way-disable mask is clear. The LSU side keeps micro-tags unique among the valid ways of a set, so at most one way hits. If two do, the outputs are undefined.
+The ECC flags of cycle t+6 belong to a hit of cycle t+5 and are low after a miss or a conflict. ``ecc_error`` is high for any error in the 72-bit word that was read, and ``ecc_fatal`` is high as well when the error is uncorrectable. The data of a hit with an error is the raw word, not corrected. A correctable error starts a scrub of that word in its bank, and the LSU is expected to replay the load. An uncorrectable error is not repaired, and the LSU must not replay it. Flags are low when every byte the load returns came from the merge buffer (see Ordering), and such a load logs no error. When a replayed load sees a correctable error on the same word again (a stuck cell that a scrub cannot repair), the LSU side must evict the line, which returns corrected data, and refill it into another way. If the line has already been evicted by then, the load is simply replayed.
+
+The micro-tag is bits 21:14 of the load's address sum. A way hits when its stored micro-tag equals it, its valid bit is set and its bit of the way-disable mask is clear. The mask affects load hits alone. Stores, fills, evictions and WAY_STATUS[7:4] ignore it. The LSU side keeps micro-tags unique among the valid ways of a set, so at most one way hits. If two do, the outputs are undefined.
 
 Store
 ~~~~~
@@ -133,18 +142,19 @@ Requests take effect in the order of the cycle in which they are accepted. Withi
 - A fill discards every store to its set and way accepted before it or in its cycle. Stores accepted after the fill are kept and apply to the new line.
 - A fill accepted in the cycle of an eviction is held until that eviction has read the line, so the eviction returns the old line.
 - A fill accepted in cycle t is seen by loads accepted from cycle t+5 on, when no eviction holds it. A load of the fill's set and way accepted from t+1 to t+4 returns conflict, or a hit or miss whose data is unspecified, because the LSU side does not expect the line before its fill completes.
+- A fill held by an eviction takes effect as if it had been accepted 5 cycles before that eviction's ``evict_data_valid``.
 - A load accepted after an eviction but before the eviction's read can still hit the line. Loads accepted from the cycle after ``evict_data_valid`` on miss.
-- A change of the way-disable mask is seen by loads accepted from 8 ``clk`` cycles after the write's ``cfg_bvalid`` on. For loads in between, the order is free.
+- A change of the way-disable mask is seen by loads accepted from 8 ``clk`` cycles after the write's ``cfg_bvalid`` on. For loads accepted from the ``axi_clk`` cycle of the write's handshake until then, the order is free, and earlier loads see the old mask.
 
 Error correction
 ----------------
 
-Each doubleword is stored with an 8-bit Hsiao SEC-DED check byte. Drains, scrubs and evictions correct a single-bit error. A drain or scrub that finds an uncorrectable word writes it back with a poisoned check byte (the check byte of the merged data, XOR 0x03), so the word stays uncorrectable, except that a store that writes all eight bytes replaces the word and writes a clean check byte. Every error found by a load, a drain, a scrub or an eviction is logged.
+Each doubleword is stored with an 8-bit Hsiao SEC-DED check byte. Drains, scrubs and evictions correct a single-bit error. A drain or scrub that finds an uncorrectable word writes it back with a poisoned check byte (the check byte of the merged data, XOR 0x03), so the word stays uncorrectable, except that a store that writes all eight bytes replaces the word and writes a clean check byte. A drain whose entry covers all eight bytes still logs the error that it finds in the old word. Every error found by a load, a drain, a scrub or an eviction is logged.
 
 AXI4-Lite register file
 -----------------------
 
-The ``cfg_*`` ports are an AXI4-Lite subordinate on ``axi_clk`` with a 12-bit address and 32-bit data, without ``prot`` signals, timed 1,000 ps each way. A write needs ``cfg_awvalid`` and ``cfg_wvalid`` together, and ``cfg_awready`` and ``cfg_wready`` are high only while both valids are. Both are accepted in one cycle, the register changes on that edge, and ``cfg_bvalid`` follows in the next cycle. ``cfg_wstrb`` and address bits 1:0 are ignored. A read is accepted with ``cfg_arready`` and answered with ``cfg_rvalid`` in the next cycle. Every response is OKAY. An address with no register reads as zero and ignores writes. Only one transfer of each kind is outstanding.
+The ``cfg_*`` ports are an AXI4-Lite subordinate on ``axi_clk`` with a 12-bit address and 32-bit data, without ``prot`` signals, timed 1,000 ps each way. A write needs ``cfg_awvalid`` and ``cfg_wvalid`` together, and ``cfg_awready`` and ``cfg_wready`` are high only while both valids are. Both are accepted in one cycle, the register changes on that edge, and ``cfg_bvalid`` follows in the next cycle. ``cfg_wstrb`` and address bits 1:0 are ignored. A read is accepted with ``cfg_arready`` and answered with ``cfg_rvalid`` in the next cycle. Every response is OKAY. An address with no register reads as zero and ignores writes. Unused bits, and ERR_CLEAR, read as 0. A new write is accepted only after the last write response has been taken, and a new read only after the last read data.
 
 ======= ============ ====== ==================================================================
 Offset  Name         Access Fields
@@ -154,13 +164,15 @@ Offset  Name         Access Fields
 0x008   ERR_INFO     RO     [0] valid, [1] fatal, [3:2] source, [6:4] bank, [15:8] set, [17:16] way, [31] overflow
 0x00C   ERR_COUNT    RO     [15:0] corrected errors, [31:16] uncorrectable errors, each saturating
 0x010   ERR_CLEAR    WO     writing 1 to bit 0 clears ERR_INFO and ERR_COUNT
-0x014   INJECT       RW     [0] arm, [3:1] bank, [10:4] first bit, [17:11] second bit, [18] double
+0x014   INJECT       RW     [0] arm, [3:1] bank, [10:4] first bit, [17:11] second bit, [18] double, reset 0
 0x018   WAY_STATUS   RO     [3:0] clk copy of the mask, [7:4] way holds at least one valid line
 ======= ============ ====== ==================================================================
 
-ERR_INFO holds the first error that reaches the log after reset or after a clear. Its source is 0 for a load, 1 for a drain or scrub, 2 for an eviction. ``overflow`` is set when a later error was counted but not captured. When errors in several banks come within a few cycles, which of them is captured is free. ERR_COUNT counts every error event, one for each word read, and an event reaches the counts within 12 ``clk`` cycles of the read that found it. The log is kept on ``clk`` and held until it is cleared, so every event is counted exactly once, whichever ``clk`` phase it falls on.
+ERR_INFO holds the first error that reaches the log after reset or after a clear. Its source is 0 for a load, 1 for a drain or scrub, 2 for an eviction. ``overflow`` is set when a later error was counted but not captured. When errors in several banks come within a few cycles, which of them is captured is free. ERR_COUNT counts every error event, one for each word read. A read of ERR_INFO or ERR_COUNT accepted at the end of the 13th ``clk`` cycle after the array read that found an event, or later, sees that event. The log is kept on ``clk`` and held until it is cleared, so every event is counted exactly once, whichever ``clk`` phase it falls on.
 
-ERR_CLEAR and INJECT are commands to the ``clk`` domain. Each is held as a level until the ``clk`` side acknowledges it. A clear takes effect within 8 ``clk`` cycles of its write, and an error that reaches the log in the cycle of the clear may be lost. Writing INJECT with ``arm`` set corrupts the next array write in the given bank (a drain, scrub or fill): the first bit of the 72-bit codeword (0 to 63 data, 64 to 71 check byte) is inverted, and the second as well when ``double`` is set. Exactly one write is corrupted. ``arm`` reads as 1 until the write has been done and acknowledged, and a write to INJECT while it is 1 is ignored.
+ERR_CLEAR and INJECT are commands to the ``clk`` domain. Each is held as a level until the ``clk`` side acknowledges it. A clear takes effect within 8 ``clk`` cycles of its write, and an error that reaches the log in the cycle of the clear may be lost. Writing INJECT with ``arm`` set corrupts the first array write in the given bank (a drain, scrub or fill) from the third ``clk`` cycle after the edge that accepts the INJECT write. An earlier write is not corrupted. The first bit of the 72-bit codeword (bit i below 64 is data bit i, and bit 64 + j is check bit j) is inverted, and the second as well when ``double`` is set. A bit number above 71 inverts nothing, although the write still completes the command, and with ``double`` set and two equal bit numbers that bit is inverted once. Exactly one write is corrupted. ``arm`` reads as 1 until the write has been done and acknowledged, and a write to INJECT while it is 1 is ignored.
+
+INJECT reads 0 after ``axi_rst_n``, also while the clk side still acknowledges a dropped command. A command written in the first two ``axi_clk`` cycles after the reset is accepted and held, with ``arm`` reading 1, and is sent at the edge that ends the third ``axi_clk`` cycle after the reset. It then corrupts the first array write of its bank from the third ``clk`` cycle after that edge.
 
 Scan
 ----
@@ -178,4 +190,8 @@ In shift mode both clocks run at 100 MHz. Each chain is clocked by one clock alo
 Throughput
 ----------
 
-The block sustains two loads to different banks and one store in every cycle when, in every bank, loads plus twice the store drains come to at most one a cycle (before coalescing). A store drain costs its bank two array cycles, since the check word is shared by the four ways, so a stream of stores that stays in one bank runs at 0.5 a cycle, paced by ``lsu_st_ready``, with no store lost.
+The block sustains two loads to different banks and one store in every cycle when, in every bank, loads plus twice the store drains (before coalescing) come to at most one a cycle and a bank's successive drains fall in different sets. The condition is counted over every span of cycles, so that in any n cycles the loads of a bank plus twice its stores come to at most n + 3, as the testbench's workload draws them. A store drain costs its bank two array cycles, since the check word is shared by the four ways, so a stream of stores that stays in one bank runs at 0.5 a cycle (rates-1), paced by ``lsu_st_ready``, with no store lost.
+
+Drains of one set cannot overlap, and the oldest entry drains first, so a younger entry of another set cannot use the free cycle. A stream of stores into one bank that takes the ways of a set in turn therefore runs slower, again paced by ``lsu_st_ready`` with no store lost. Over (s, w0), (s, w1), (s+1, w0), (s+1, w1) and so on it runs at 0.334 a cycle, and over the four ways of each set in turn at 0.286 (rates-1, *Throughput at the bank limit*, ``runs/store_rates.rst``).
+
+Random traffic needs a margin under one a cycle, because random arrivals at exactly that average build a backlog that no finite merge buffer absorbs. Two loads and one store a cycle spread at random over five banks, where loads plus twice the stores come to 0.8 a cycle in each, run at 2.0 loads and 1.0 store a cycle. Spread over four banks (1.0 a cycle in each) they run at 1.96 and 0.97 (rates-1).
