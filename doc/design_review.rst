@@ -13,15 +13,17 @@ DR2              high     After reset, stale micro-tags of never-filled ways hit
                                                                                           fill, cleared by an eviction, masking the compare.              random and all-ones starts
 DR3              high     A spinning load stream starves the drain of an entry that an    While an eviction waits its entry drains ahead of loads, and    both models, ``+test=directed_order``, ``+test=merge_buffer``
                           eviction waits on, and a fill overtakes the eviction.           ``lsu_st_ready`` and ``fill_ready`` stay low until it reads.
-                                                                                          An entry older than 64 cycles drains ahead of loads.
+                                                                                          An entry whose age has reached 64 drains ahead of loads.
 DR4              high     A partial store re-encodes an uncorrectable word clean.         An uncorrectable word is written with its check byte XOR 0x03,  ``+test=directed_ecc``, ``+test=ecc``
                                                                                           and ``evict_error`` marks each bad doubleword.
 DR5              high     A scrub writes the load's stale copy over a drained store.      A scrub is a merge-buffer entry with an empty mask that does    both models, ``+test=directed_ecc``
                                                                                           its own read, correct and write under the DR1 interlock.
 DR6              medium   A one-cycle clk event is missed by axi_clk, and a one-cycle     Events are counted and held on clk. Clear and inject are        ``+test=directed_ecc``
                           axi_clk injection is seen twice.                                levels held until the clk side acknowledges them.
-DR7              medium   A store stream that stays in one bank runs at 0.5 a cycle.      The per-bank throughput condition is specified, and the         ``+test=workload`` (FIGURE lines),
-                                                                                          workload's window meets it.                                     ``+test=directed_order`` (single bank)
+DR7              medium   A store stream that stays in one bank runs at 0.5 a cycle.      The per-bank throughput condition is specified for a bank's     ``+test=workload`` (FIGURE lines),
+                                                                                          successive drains in different sets, and the workload's         ``+test=directed_order`` (single bank),
+                                                                                          window meets it. Streams over the ways of one set run slower    rates-1 (``runs/store_rates.rst``)
+                                                                                          (0.334 and 0.286 a cycle).
 DR8              medium   276 return wires at the centre cut overflow a 16 um strip.      Return AND-OR gated above each bank and ORed in pairs toward    top global route and congestion map
                                                                                           the centre, and a 24 um north strip.
 DR9              medium   The way-disable path from the west end misses stage t+4.        A clk copy of way disable in each bank, so t+4 starts from a    placed timing at SS
@@ -35,9 +37,9 @@ S2               high     An eviction, a fill and a store to one (set, way) in o
 S3               medium   Disabling a way hides a line with a drained store, and the      The mask is output on ``lsu_way_disable``, the LSU side         ``+test=directed_order``, ``+test=way_disable``
                           LSU side is not told.                                           evicts the way's lines (evictions ignore the mask) and stops
                                                                                           filling it.
-S4               medium   A full doubleword store over a poisoned word stays poisoned,    A full mask ignores the old word's check result and writes a    ``+test=directed_ecc``
-                          and fully forwarded loads report the old word's error.          clean check byte. Flags are suppressed when every loaded byte
-                                                                                          is forwarded.
+S4               medium   A full doubleword store over a poisoned word stays poisoned,    A full mask writes a clean check byte, and the drain still      ``+test=directed_ecc``
+                          and fully forwarded loads report the old word's error.          logs the error that it finds in the old word. Flags are
+                                                                                          suppressed when every loaded byte is forwarded.
 ================ ======== =============================================================== =============================================================== ==========================================
 
 Release 1.1

@@ -67,13 +67,13 @@ Fill sequencing
   A fill leaves the port registers for the banks (``fill_valid`` to every bank) in the cycle after it is accepted, unless an eviction waits, in which case it is held there until the eviction's ``evict_go`` has been sent. Every bank sees each fill in the same cycle.
 
 Eviction sequencing
-  An accepted eviction raises ``evict_req`` with its set and way to every bank from the next cycle on. When every bank's ``evict_clear`` is high and no fill is within the five bank cycles of its sequence, the top sends ``evict_go`` for one cycle, drops ``evict_req``, and clears the valid bit at the end of the cycle in which the banks read. Each bank returns its corrected doubleword in the fourth cycle after ``evict_go`` (the third after its read), the top registers all eight in the south strip, and drives ``evict_data_valid`` in the next cycle. The top trusts ``evict_clear`` from the third cycle of ``evict_req`` on, when it covers every store accepted before or with the eviction.
+  An accepted eviction raises ``evict_req`` with its set and way to every bank from the next cycle on. When every bank's ``evict_clear`` is high and no fill is within the five bank cycles of its sequence, the top sends ``evict_go`` for one cycle, with ``evict_req`` low from that cycle on, and clears the valid bit at the end of the cycle in which the banks read. Each bank returns its corrected doubleword in the fourth cycle after ``evict_go`` (the third after its read), the top registers all eight in the south strip, and drives ``evict_data_valid`` in the next cycle. The top trusts ``evict_clear`` from the third cycle of ``evict_req`` on, when it covers every store accepted before or with the eviction.
 
 Error log
   Each bank reports error events on ``err_*``. The top merges them along the north strip towards the west end through one register stage above each bank, carrying one captured event, the overflow flag and the counts to add. The log registers at the west end hold ERR_INFO and ERR_COUNT on ``clk``. An event from bank 7 reaches the counts 9 cycles after the bank reports it. ``overflow`` is also set when one merged packet carries more events than the one it captures.
 
 AXI4-Lite register file
-  The register file runs on ``axi_clk``. Paths between the two clocks are timed, because the clocks are synchronous. ``WAY_DISABLE`` is copied to a ``clk`` register at the top, then to a register in each bank, so stage t+4 starts from a local flop. ERR_CLEAR and INJECT are passed to ``clk`` as levels held until the ``clk`` side acknowledges them, because a one-cycle ``clk`` event falls between two ``axi_clk`` edges half of the time, and a one-cycle ``axi_clk`` pulse is seen by two ``clk`` edges.
+  The register file runs on ``axi_clk``. Paths between the two clocks are timed, because the clocks are synchronous. ``WAY_DISABLE`` is copied to a ``clk`` register at the top, then to a register in each bank, so stage t+4 starts from a local flop. ERR_CLEAR and INJECT are passed to ``clk`` as levels held until the ``clk`` side acknowledges them, because a one-cycle ``clk`` event falls between two ``axi_clk`` edges half of the time, and a one-cycle ``axi_clk`` pulse is seen by two ``clk`` edges. The INJECT acknowledge of a command that ``axi_rst_n`` dropped can still rise in the first two ``axi_clk`` cycles after the reset, so the register file does not read it as ``arm`` then, and holds a command written in those cycles until the end of the third.
 
 Bank partition
 --------------
@@ -154,7 +154,7 @@ Each cycle the bank gives the array to one operation, in this order:
 
 1. the fill sequence's read (A+3) or write (A+4), or an eviction read (the cycle after ``evict_go``)
 2. a drain write that must finish before a fill's read, in A+1 or A+2 of a fill
-3. a drain that is due: the merge buffer holds at least its high-water mark (``STORE_MERGE_ENTRIES`` - 3) entries, an eviction waits on the entry, or the oldest entry is older than 64 cycles
+3. a drain that is due: the merge buffer holds at least its high-water mark (``STORE_MERGE_ENTRIES`` - 3) entries, an eviction waits on the entry, or an entry whose age has reached 64
 4. the load, if any
 5. a drain that is not due, the write of one in flight before the read of a new one
 
@@ -185,7 +185,7 @@ A load's flags are computed on the hit way's 72-bit word as read. They are suppr
 Injection
 ~~~~~~~~~
 
-While ``inject_req`` is high and ``inject_ack`` is low, the next array write of a way word (drain, scrub or fill) inverts ``inject_bit_a`` of the 72-bit codeword written, and ``inject_bit_b`` as well when ``inject_double`` is set. The bank raises ``inject_ack`` in the next cycle and holds it until ``inject_req`` falls.
+While ``inject_req`` is high and ``inject_ack`` is low, the next array write of a way word (drain, scrub or fill) inverts ``inject_bit_a`` of the 72-bit codeword written, and ``inject_bit_b`` as well when ``inject_double`` is set. The bank raises ``inject_ack`` in the next cycle and holds it until ``inject_req`` falls. The bank's request register and ``inject_ack``, and the top's ``clk`` copies of the request and acknowledge, have no reset, so ``rst_n`` neither cancels a command nor lets a done one corrupt a second write. Only the request level on ``axi_clk`` ends a command.
 
 Eviction
 ~~~~~~~~
@@ -247,7 +247,7 @@ drain slot (entry, set, way)      bank    a drain reads into the slot, or slot 0
 drain hold register, a slot       bank    the slot captures its corrected word, or slot 0 writes and takes slot 1's
 eviction data register            bank    an eviction's corrected word is ready (G+2)
 fill line register, a bank        top     ``fill_valid`` while ``fill_ready`` is high
-eviction data register, a bank    top     the banks' eviction data is valid this cycle
+eviction data register, a bank    top     the banks' eviction data is valid this cycle and ``rst_n`` is high
 WAY_DISABLE                       top     a write to WAY_DISABLE, or ``axi_rst_n`` low
 INJECT bank, bits and double      top     a write to INJECT that is taken, or ``axi_rst_n`` low
 AXI4-Lite read data               top     a read is accepted, or ``axi_rst_n`` low
@@ -260,7 +260,7 @@ Hit, way, ECC flags, conflict, error events and every stage-valid bit are captur
 Resets with gated state
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``rst_n`` alone clears the valid and stage bits, which are ungated. The gated data registers of both levels keep their contents, which nothing reads until a new request loads them, because the valid bits that qualify them are clear.
+- ``rst_n`` alone clears the valid and stage bits, which are ungated. The gated data registers of both levels keep their contents, which nothing reads until a new request loads them, because the valid bits that qualify them are clear. Two groups of output registers differ: the top's load data register of each port, which is ungated, is cleared with ``rvalid``, and the top's eviction data registers do not load at a reset edge, so ``evict_data`` keeps the last line returned while ``evict_data_valid`` is low.
 - ``axi_rst_n`` alone clears the AXI4-Lite register file. Its gates open while ``axi_rst_n`` is low, so the clear is captured in mid-traffic, and the ``clk`` side then takes the cleared way-disable mask as usual.
 - In the first cycle after either reset ends, every gate takes its enable from the new request as in any other cycle.
 
@@ -276,4 +276,4 @@ The bank's ports are timed against the bank clock pin's mean arrival, from the s
 Throughput
 ----------
 
-In one bank, a load takes one array cycle and a drain two. The block sustains two loads to different banks and one store in every cycle while, in every bank, loads plus twice the drains are at most one a cycle, before coalescing. With uniformly random banks this comes to 0.25 + 2 x 0.125 = 0.5 a cycle in each bank. A store stream that stays in one bank, with no coalescing, runs at 0.5 a cycle, paced by ``lsu_st_ready``. The testbench's workload measures ``load_rate`` (loads returned without conflict, per cycle) and ``store_rate`` (stores accepted, per cycle) over a window of random addresses that meet the condition, with no fills.
+In one bank, a load takes one array cycle and a drain two. The block sustains two loads to different banks and one store in every cycle while, in every bank, loads plus twice the drains are at most one a cycle, before coalescing, and a bank's successive drains fall in different sets. With uniformly random banks this comes to 0.25 + 2 x 0.125 = 0.5 a cycle in each bank. A store stream that stays in one bank, with no coalescing, runs at 0.5 a cycle, paced by ``lsu_st_ready``, when its successive drains fall in different sets. Drains of one set cannot overlap (Read-merge-write interlock), and the oldest entry drains first, so a younger entry of another set cannot use the free cycle, and a stream that takes the ways of one set in turn runs slower. The interface note (Careen-L1D interface, section Throughput) gives the span over which the condition is counted, and the rates of such streams and of random traffic. The testbench's workload measures ``load_rate`` (loads returned without conflict, per cycle) and ``store_rate`` (stores accepted, per cycle) over a window of random addresses that meet the condition, with no fills.
