@@ -91,7 +91,7 @@ out    700       ``rsp_ecc_*``, ``inject_ack``, ``mb_high``, ``err_*``, ``evict_
                  ``scan_out``
 ====== ========= ============================================================================
 
-The top's ports follow the requirements. The same driver, load and zero minimum apply.
+The top's ports follow the requirements, except ``rst_n``, for which they give no figure. Its 300 ps is the block's own demand on the core. ``rst_n`` gates the readies straight to the output pins, so the core must drive it from a register, and close enough that it arrives within 300 ps of the clock edge. On release 1.2 the path from ``rst_n`` to a ready output is the worst of flat timing, with +50.7 ps of setup slack at SS (route-17, flat-13). The 560 ps of the other core inputs, 260 ps more, would make it fail. The same driver, load and zero minimum apply to every port.
 
 ===================================== =========== ========= ==========
 Top ports                             Clock       In (ps)   Out (ps)

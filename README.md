@@ -12,7 +12,7 @@ All figures come from the clean-checkout `make signoff` of commit 253ea4d (route
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS, 0.63 V, 100 C | 1.25 ns | setup slack +93.5 ps in the top's run, +88.6 ps in the bank's; flat across both levels +50.7 ps at SS, +229.6 ps at FF | sign-off slack check; `make checks` (flat timing) |
+| Clock `clk` at SS, 0.63 V, 100 C | 1.25 ns | setup slack +93.5 ps in the top's run, +88.6 ps in the bank's; flat across both levels +50.7 ps at SS, +229.6 ps at FF, the worst flat path running from `rst_n` to a ready output at `rst_n`'s 300 ps input budget (at the 560 ps of the other core inputs it would fail by about 209 ps) | sign-off slack check; `make checks` (flat timing) |
 | Clock `axi_clk` | 2.5 ns, synchronous half rate | timed with `clk` in the same runs, no failing path | sign-off slack check |
 | Hold at SS and FF, 10 ps uncertainty | met | top's run +13.9 ps (FF); flat +38.1 ps at SS, +13.9 ps at FF; bank's run +18.6 ps (FF) | sign-off slack check; flat timing |
 | Cross-boundary hold | met | top to bank +60.4 ps, bank to top +41.1 ps at FF | flat timing |
