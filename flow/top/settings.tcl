@@ -89,15 +89,15 @@ set placement_density_margin 0.25
 # The banks' pin nets and the request buses to all eight banks run along the
 # lowest rows of the north strip, where global route overflowed with cells
 # and buffers packed beside the banks' pins. Rows in this band (um) above the
-# banks take no cells until fill, and the placer spreads cells wherever the
-# routes fill past this share of the reserved capacity. With the wider banks
-# of release 1.2, a 2.7 um band and a target of 0.65 left single edges a
-# track over the reserve just above the band and beside the north pins; the
-# 3.24 um band alone clears them. A target of 0.6 spread the strip's cells
-# further and cost the top 0.36 mW more on the workload (route-17e against
-# route-16), over its 8.2 mW share.
+# banks take no cells until fill. The placer swells cells wherever the routes
+# fill past the target share of the reserved capacity. At 0.65 its rounds
+# never brought the hottest edges at the centre of the strip under the
+# target and spread the strip's cells on every round, which cost the top's
+# own workload power 0.3 to 0.9 mW in repair buffers and wire over its 8.2 mW
+# share. At 0.8 it stops early, and the few edges left over the reserve keep
+# free tracks.
 set strip_clear_band 3.240
-set routability_target 0.65
+set routability_target 0.8
 
 # SCAN
 set scan_map {
