@@ -5,7 +5,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS FF
 HANDOFF_TOLERANCE_PS := 1.0
 # The name of the layout run in runs/index.rst, written into every view.
-LAYOUT_RUN ?= route-17
+LAYOUT_RUN ?= route-18
 
 # The sessions run in the layout tool's timer, which joins the two levels'
 # SPEF across each bank's edge. Plain OpenSTA keeps one parasitic network a
