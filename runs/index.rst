@@ -145,4 +145,16 @@ flat-13                       both       sign-off netlist +50.7     0         +1
 release-5                     l1d_bank   release bars     +88.6     0         +18.6 (FF)      \-        0      3,356.7      release_1_2
 release-5                     careen_l1d release bars     +93.5     0         +13.9 (FF)      \-        0      \-           release_1_2
 rates-1                       careen_l1d RTL simulation   \-        \-        \-              \-        \-     \-           store_rates
+route-18a                     careen_l1d GDS              +82.7     0         +13.3 (FF)      46 (46)   0      \-           top_power_1_3
+route-18b                     careen_l1d GDS              +55.1     0         +14.0 (FF)      1 (1)     0      \-           top_power_1_3
+route-18c                     careen_l1d GDS              +60.8     0         +14.0 (FF)      2 (2)     0      \-           top_power_1_3
+route-18d                     careen_l1d GDS              +93.5     0         +14.2 (FF)      20 (11)   0      \-           top_power_1_3
+route-18e                     careen_l1d GDS              +82.9     0         +12.8 (FF)      34 (23)   0      \-           top_power_1_3
+route-18f                     careen_l1d GDS              +2.1      0         +14.3 (FF)      72 (41)   0      \-           top_power_1_3
+route-18g                     careen_l1d GDS              +116.3    0         +13.7 (FF)      10 (4)    0      \-           top_power_1_3
+route-18h                     careen_l1d GDS              +86.5     0         +13.4 (FF)      5 (2)     0      \-           top_power_1_3
+route-18i                     careen_l1d GDS              +66.3     0         +12.5 (FF)      3 (4)     0      \-           top_power_1_3
+route-18j                     careen_l1d GDS              +99.6     0         +14.0 (FF)      3 (3)     0      \-           top_power_1_3
+route-18k                     careen_l1d GDS              +64.2     0         +13.9 (FF)      0 (0)     0      \-           top_power_1_3
+route-18l                     careen_l1d GDS              +87.7     0         +14.2 (FF)      0 (0)     0      \-           top_power_1_3
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================
