@@ -227,7 +227,7 @@ Top script         Step
 15_lib_SS, TT, FF  the top's timing model at one corner each, the banks timed by their own models
 ================== =========================================================================================
 
-- At the top, stage 5 blocks the rows of a 3.24 um band of the north strip above the banks, between their fixed tap and end cells, and stage 13 lifts the blockages before fill (see North strip wiring). The timing-driven placement pass is routability-driven and aims at 0.65 of the reserved routing capacity (0.7 in release 1.0, see ``runs/clock_gating.rst``). The band was 2.7 um until release 1.1. The wider banks of release 1.2 left single edges a track over the reserve just above it, so it is now 12 rows. Route-16 also lowered the target to 0.6, which spread the strip's cells, lengthened their nets and cost the top 0.36 mW of its own power on the workload, over its share; route-17 keeps the wider band with the target of 0.65, and its global route has no edge over the reserve either (``runs/bank_outline.rst``, ``runs/top_power_1_2.rst``).
+- At the top, stage 5 blocks the rows of a 3.24 um band of the north strip above the banks, between their fixed tap and end cells, and stage 13 lifts the blockages before fill (see North strip wiring). The band is 12 rows, since the wider banks of release 1.2 left single edges a track over the reserve just above a 2.7 um band. The timing-driven placement pass is routability-driven and aims at 0.8 of the reserved routing capacity. Lower targets spread the strip's cells on every round without relieving the edges at the centre cut, which no placement shortens, and their longer nets cost the top's own workload power 0.3 to 0.9 mW in repair buffers, over its share. At 0.8 route-18 leaves 4 edges over the reserve after the repair, by 5 tracks in all and each with free tracks (``runs/top_power_1_3.rst``).
 - The top repairs setup to a 10 ps margin and hold to 15 ps before detailed routing, because detailed routing took up to 12 ps of hold from what global route foretold.
 - The ECO stages (the bank's 12_route_repair and the top's 12_eco) run on every build, on the routed database and its extraction. They repair hold to 10 ps and setup below its margin, and route again only the nets that changed. With nothing to repair, the database passes through unchanged. The top's 12_eco times each mode with its own case analysis, so the scan inputs' paths to the chain heads are repaired too.
 - make route-top ends with stage 14. ``make handoff`` runs the top's stage 15.
