@@ -3,7 +3,8 @@
 import l1d_model_pkg::*;
 
 interface careen_l1d_reset_ports;
-  event sampled;
+  event drive;                         // falling clk edge, inputs are written
+  event sampled;                       // end of the cycle, outputs are copied
 
   // CLOCKS AND RESETS
   logic clk;
@@ -110,7 +111,7 @@ class careen_l1d_reset_bench;
   typedef struct {
     int        port;
     longint    due;
-    bit        optional;               // due in the first cycle of a reset
+    bit        reset_first;            // due in the first cycle of a reset
     bit        hit;
     bit        conflict;
     bit [1:0]  way;
@@ -123,7 +124,7 @@ class careen_l1d_reset_bench;
   // An eviction may return either of two lines
   typedef struct {
     longint     due;
-    bit         optional;
+    bit         reset_first;
     bit [511:0] data;
     bit [7:0]   error;
     bit [511:0] other_data;
@@ -131,6 +132,9 @@ class careen_l1d_reset_bench;
   } line_due_t;
 
   load_due_t  loads[$];
+  load_due_t  offered[2];              // the load on each port's inputs
+  bit [1:0]   loads_taken;             // ports whose load was accepted in the last cycle
+  bit         loads_held;              // loads may wait for lsu_ready
   line_due_t  returns[$];
   string      return_labels[$];
   bit         returned_any;
@@ -156,13 +160,12 @@ class careen_l1d_reset_bench;
         fail($sformatf("lsu_ld%0d_rvalid low with data %h way %0d hit %b conflict %b", port, ports.rdata[port],
                        ports.rway[port], ports.rhit[port], ports.rconflict[port]));
       end
-      if (index >= 0 && !want.optional) fail($sformatf("no response on port %0d to the load of cycle %0d", port,
-                                                       cycle - LOAD_LATENCY));
+      if (index >= 0) fail($sformatf("no response on port %0d to the load of cycle %0d", port, cycle - LOAD_LATENCY));
     end else if (index < 0) begin
       fail($sformatf("response on port %0d with no load due (hit %b conflict %b way %0d data %h)", port,
                      ports.rhit[port], ports.rconflict[port], ports.rway[port], ports.rdata[port]));
     end else begin
-      if (want.optional) $display("cycle %0d: port %0d responds in the first cycle of rst_n", cycle, port);
+      if (want.reset_first) $display("cycle %0d: port %0d responds in the first cycle of rst_n", cycle, port);
       if (ports.rhit[port] !== want.hit || ports.rconflict[port] !== want.conflict ||
           ports.rway[port] !== want.way || ports.rdata[port] !== want.data) begin
         fail($sformatf("port %0d, load of cycle %0d: hit %b conflict %b way %0d data %h, expected %b %b %0d %h", port,
@@ -204,7 +207,7 @@ class careen_l1d_reset_bench;
         returned_data = ports.evict_data;
       end
       while (returns.size() > 0 && returns[0].due <= cycle) begin
-        if (!returns[0].optional) fail($sformatf("%s: no eviction data in cycle %0d", return_labels[0], returns[0].due));
+        fail($sformatf("%s: no eviction data in cycle %0d", return_labels[0], returns[0].due));
         void'(returns.pop_front());
         void'(return_labels.pop_front());
       end
@@ -219,7 +222,7 @@ class careen_l1d_reset_bench;
     end
     want = returns.pop_front();
     label = return_labels.pop_front();
-    if (want.optional) $display("cycle %0d: %s returns in the first cycle of rst_n", cycle, label);
+    if (want.reset_first) $display("cycle %0d: %s returns in the first cycle of rst_n", cycle, label);
     if (want.due != cycle) fail($sformatf("%s: eviction data in cycle %0d, expected in %0d", label, cycle, want.due));
     if ((ports.evict_data !== want.data || ports.evict_error !== want.error) &&
         (ports.evict_data !== want.other_data || ports.evict_error !== want.other_error)) begin
@@ -228,7 +231,8 @@ class careen_l1d_reset_bench;
     end
   endfunction
 
-  // AXI4-Lite outputs are judged in the second clk cycle of each axi_clk cycle
+  // AXI4-Lite outputs are judged at the end of the second clk cycle of each
+  // axi_clk cycle, where axi_clk registers them
   function void check_axi_reset();
     if (ports.axi_clk || ports.axi_rst_n) return;
     if ({ports.cfg_awready, ports.cfg_wready, ports.cfg_arready, ports.cfg_bvalid, ports.cfg_rvalid} !== '0) begin
@@ -237,12 +241,10 @@ class careen_l1d_reset_bench;
     end
   endfunction
 
-  // The inputs seen here are those of the previous cycle, so a ready that
-  // follows rst_n through logic is judged one cycle after rst_n falls.
   function void check_readies();
     bit [3:0] readies;
     readies = {ports.lsu_ready, ports.lsu_st_ready, ports.fill_ready, ports.evict_ready};
-    if (!rst_n_before && readies !== 4'h0) fail($sformatf("lsu, store, fill and evict readies %b during rst_n", readies));
+    if (!ports.rst_n && readies !== 4'h0) fail($sformatf("lsu, store, fill and evict readies %b during rst_n", readies));
     if (cycle == clk_release || cycle == clk_release + 1) ready_seen |= readies;
     if (cycle == clk_release + 1 && ready_seen != 4'hF) begin
       fail($sformatf("lsu, store, fill and evict readies %b two cycles after rst_n", ready_seen));
@@ -259,23 +261,44 @@ class careen_l1d_reset_bench;
     check_readies();
   endfunction
 
+  // Loads on the inputs at the end of a cycle with lsu_ready high are taken.
+  // Unless loads_held is set, lsu_ready must be high for them, because it
+  // falls for rst_n alone.
+  function void take_loads();
+    loads_taken = 2'b00;
+    for (int port = 0; port < 2; port++) begin
+      if (ports.ld_valid[port] !== 1'b1) continue;
+      if (ports.lsu_ready === 1'b1) begin
+        loads_taken[port] = 1'b1;
+        offered[port].due = cycle + LOAD_LATENCY;
+        loads.push_back(offered[port]);
+      end else if (!loads_held) begin
+        fail($sformatf("lsu_ready %b for the load on port %0d", ports.lsu_ready, port));
+      end
+    end
+  endfunction
+
   // CYCLE
 
-  // Inputs are written after the sample of each falling clk edge, so they hold
-  // through the next rising edge.
+  // A cycle is judged at its end, after its inputs, as the LSU and L2 sides
+  // register the outputs. The next cycle's inputs are then written after the
+  // falling clk edge, so between steps the outputs seen are those at the end
+  // of the cycle before this one.
   task step();
+    @(ports.sampled);
+    take_loads();
     if (ports.rst_n && !rst_n_before) begin
       clk_release = cycle;
       ready_seen = 4'h0;
     end
-    rst_n_before = ports.rst_n;
-    @(ports.sampled);
-    cycle++;
     if (judging) monitor();
-    if (cycle > cycle_limit) begin
+    rst_n_before = ports.rst_n;
+    if (cycle >= cycle_limit) begin
       fail($sformatf("test %s ran past %0d cycles", test_name, cycle_limit));
       finish();
     end
+    @(ports.drive);
+    cycle++;
   endtask
 
   task idle(int cycles);
@@ -292,31 +315,36 @@ class careen_l1d_reset_bench;
     endcase
   endfunction
 
-  task wait_ready(string name);
-    for (int waited = 0; !ready(name); waited++) begin
+  // The caller sets the request's valid, which is held until a cycle that
+  // ends with its ready high
+  task wait_accepted(string name, output longint accepted);
+    for (int waited = 0; ; waited++) begin
       if (waited == WAIT_LIMIT) begin
         fail($sformatf("%s ready low for %0d cycles", name, WAIT_LIMIT));
         finish();
       end
       step();
+      if (ready(name)) break;
     end
+    accepted = cycle - 1;
   endtask
 
   // RESETS
 
   // rst_n low for a number of cycles from the next one, with no request
   // offered. Responses due from the second reset cycle on are lost. One due
-  // in the first may still appear, and its ECC flags are cleared.
+  // in the first still appears, but the load's ECC flags are cleared.
   task clk_reset(int cycles);
     longint first;
     load_due_t kept_loads[$];
     line_due_t kept_returns[$];
     string kept_labels[$];
-    first = cycle + 1;
+    step();
+    first = cycle;
     foreach (loads[i]) begin
       if (loads[i].due > first) continue;
       if (loads[i].due == first) begin
-        loads[i].optional = 1'b1;
+        loads[i].reset_first = 1'b1;
         loads[i].flags_known = 1'b0;
       end
       kept_loads.push_back(loads[i]);
@@ -324,13 +352,12 @@ class careen_l1d_reset_bench;
     loads = kept_loads;
     foreach (returns[i]) begin
       if (returns[i].due > first) continue;
-      if (returns[i].due == first) returns[i].optional = 1'b1;
+      if (returns[i].due == first) returns[i].reset_first = 1'b1;
       kept_returns.push_back(returns[i]);
       kept_labels.push_back(return_labels[i]);
     end
     returns = kept_returns;
     return_labels = kept_labels;
-    step();
     ports.rst_n = 1'b0;
     ports.ld_valid = 2'b00;
     ports.st_valid = 1'b0;
@@ -349,7 +376,8 @@ class careen_l1d_reset_bench;
   endtask
 
   // AXI TRANSFERS
-  // Inputs change in the first clk cycle of an axi_clk cycle alone.
+  // Inputs change in the first clk cycle of an axi_clk cycle alone. Each
+  // transfer returns in the first clk cycle after its response.
 
   task axi_align();
     while (!ports.axi_clk) step();
@@ -361,7 +389,7 @@ class careen_l1d_reset_bench;
     ports.cfg_awaddr = address;
     ports.cfg_wvalid = 1'b1;
     ports.cfg_wdata = data;
-    step();
+    idle(2);
     for (int waited = 0; !(ports.cfg_awready && ports.cfg_wready); waited++) begin
       if (waited == 16) begin
         fail($sformatf("write of %h not accepted in 16 axi_clk cycles", address));
@@ -369,10 +397,9 @@ class careen_l1d_reset_bench;
       end
       idle(2);
     end
-    step();
     ports.cfg_awvalid = 1'b0;
     ports.cfg_wvalid = 1'b0;
-    step();
+    idle(2);
     if (ports.cfg_bvalid !== 1'b1) fail($sformatf("no cfg_bvalid in the axi_clk cycle after the write of %h", address));
     else if (ports.cfg_bresp !== 2'b00) fail($sformatf("write of %h: cfg_bresp %b", address, ports.cfg_bresp));
   endtask
@@ -382,7 +409,7 @@ class careen_l1d_reset_bench;
     axi_align();
     ports.cfg_arvalid = 1'b1;
     ports.cfg_araddr = address;
-    step();
+    idle(2);
     for (waited = 0; !ports.cfg_arready; waited++) begin
       if (waited == 16) begin
         fail($sformatf("read of %h not accepted in 16 axi_clk cycles", address));
@@ -390,9 +417,8 @@ class careen_l1d_reset_bench;
       end
       idle(2);
     end
-    step();
     ports.cfg_arvalid = 1'b0;
-    step();
+    idle(2);
     data = ports.cfg_rdata;
     if (ports.cfg_rvalid !== 1'b1) fail($sformatf("no cfg_rvalid in the axi_clk cycle after the read of %h", address));
     else if (ports.cfg_rresp !== 2'b00) fail($sformatf("read of %h: cfg_rresp %b", address, ports.cfg_rresp));
@@ -447,26 +473,26 @@ class careen_l1d_reset_bench;
 
   // phase 1 or 0 asks for acceptance in the first or second clk cycle of an axi_clk cycle
   task fill(int set, int way, bit [7:0] utag, bit [511:0] data, output longint accepted, input int phase = -1);
-    for (int waited = 0; !ready("fill") || (phase >= 0 && ports.axi_clk !== phase[0]); waited++) begin
-      if (waited == WAIT_LIMIT) begin
-        fail($sformatf("fill of set %0d way %0d not accepted in %0d cycles", set, way, WAIT_LIMIT));
-        finish();
-      end
-      step();
-    end
-    ports.fill_valid = 1'b1;
     ports.fill_set = 8'(set);
     ports.fill_way = 2'(way);
     ports.fill_utag = utag;
     ports.fill_data = data;
-    accepted = cycle;
-    step();
+    for (int waited = 0; ; waited++) begin
+      if (waited == WAIT_LIMIT) begin
+        fail($sformatf("fill of set %0d way %0d not accepted in %0d cycles", set, way, WAIT_LIMIT));
+        finish();
+      end
+      ports.fill_valid = phase < 0 || ports.axi_clk === phase[0];
+      step();
+      if (ports.fill_valid && ready("fill")) break;
+    end
+    accepted = cycle - 1;
     ports.fill_valid = 1'b0;
   endtask
 
   task store(int set, int bank, int way, bit [63:0] data);
     bit [13:0] sum;
-    wait_ready("store");
+    longint accepted;
     sum = {8'(set), 3'(bank), 3'd0};
     ports.st_valid = 1'b1;
     ports.st_base = 14'(rng.next());
@@ -474,16 +500,15 @@ class careen_l1d_reset_bench;
     ports.st_size = 2'd3;
     ports.st_way = 2'(way);
     ports.st_data = data;
-    step();
+    wait_accepted("store", accepted);
     ports.st_valid = 1'b0;
   endtask
 
-  // A doubleword load offered in this cycle, with lsu_ready high
+  // A doubleword load on the port's inputs from this cycle, due when taken
   function void offer_load(int port, int set, int bank, bit [7:0] utag, bit hit, bit conflict, int way,
                            bit [63:0] data, bit error = 1'b0, bit fatal = 1'b0);
     load_due_t entry;
     bit [21:0] sum;
-    if (!ready("load")) fail($sformatf("lsu_ready low for a load on port %0d", port));
     sum = {utag, 8'(set), 3'(bank), 3'd0};
     ports.ld_valid[port] = 1'b1;
     ports.ld_base[port] = 22'(rng.next());
@@ -491,8 +516,8 @@ class careen_l1d_reset_bench;
     ports.ld_size[port] = 2'd3;
     ports.ld_signed[port] = 1'(rng.next());
     entry.port = port;
-    entry.due = cycle + LOAD_LATENCY;
-    entry.optional = 1'b0;
+    entry.due = 0;
+    entry.reset_first = 1'b0;
     entry.hit = hit;
     entry.conflict = conflict;
     entry.way = hit ? 2'(way) : 2'd0;
@@ -500,26 +525,24 @@ class careen_l1d_reset_bench;
     entry.flags_known = 1'b1;
     entry.error = error;
     entry.fatal = fatal;
-    loads.push_back(entry);
+    offered[port] = entry;
   endfunction
 
   task evict(string label, int set, int way, bit [511:0] data, bit [7:0] error, output longint accepted);
     line_due_t entry;
-    wait_ready("evict");
     ports.evict_valid = 1'b1;
     ports.evict_set = 8'(set);
     ports.evict_way = 2'(way);
-    accepted = cycle;
-    entry.due = cycle + EVICT_LATENCY;
-    entry.optional = 1'b0;
+    wait_accepted("evict", accepted);
+    ports.evict_valid = 1'b0;
+    entry.due = accepted + EVICT_LATENCY;
+    entry.reset_first = 1'b0;
     entry.data = data;
     entry.error = error;
     entry.other_data = data;
     entry.other_error = error;
     returns.push_back(entry);
     return_labels.push_back(label);
-    step();
-    ports.evict_valid = 1'b0;
   endtask
 
   task wait_returns();
@@ -576,7 +599,7 @@ class careen_l1d_reset_bench;
       clk_reset(1);
     end else begin
       axi_write(REG_INJECT, inject_value(bank, 2, 65, 1'b1));
-      idle(-delay - 1);
+      idle(-delay - 2);
       clk_reset(1);
       idle(4);
       axi_expect({label, ", after rst_n"}, REG_INJECT, inject_value(bank, 2, 65, 1'b1), 32'h7FFFF);
@@ -736,7 +759,6 @@ class careen_l1d_reset_bench;
     fill(set, way, utag, line, accepted);
     idle(12);
 
-    wait_ready("load");
     for (int k = 0; k < 7; k++) begin
       banks[0] = rng.below(8);
       banks[1] = (same_bank && (k == 2 || k == 3)) ? banks[0] : (banks[0] + 1 + rng.below(7)) % 8;
@@ -747,13 +769,18 @@ class careen_l1d_reset_bench;
     end
     clk_reset(reset_cycles);
 
-    // Both loads from the first cycle after the reset miss
-    wait_ready("load");
+    // Both loads wait from the first cycle after the reset, and miss
     banks[0] = rng.below(8);
     banks[1] = (banks[0] + 1 + rng.below(7)) % 8;
     offer_load(0, set, banks[0], utag, 1'b0, 1'b0, way, 64'd0);
     offer_load(1, set, banks[1], utag, 1'b0, 1'b0, way, 64'd0);
-    step();
+    loads_held = 1'b1;
+    for (int waited = 0; waited < WAIT_LIMIT; waited++) begin
+      step();
+      if (loads_taken != 2'b00) break;
+    end
+    loads_held = 1'b0;
+    if (loads_taken != 2'b11) fail($sformatf("%s: loads after rst_n taken on ports %b", label, loads_taken));
     ports.ld_valid = 2'b00;
     idle(8);
   endtask
@@ -784,7 +811,6 @@ class careen_l1d_reset_bench;
     fill(set, way, utag, line, accepted);
     idle(12);
     expect_injection_done(label);
-    wait_ready("load");
     line = corrupted(line, bank, first);
     offer_load(0, set, bank, utag, 1'b1, 1'b0, way, line[64*bank +: 64], 1'b1, 1'b1);
     step();
@@ -805,7 +831,7 @@ class careen_l1d_reset_bench;
     log_error("clear_rst", 50, info);
     expect_log("clear_rst, first error", info, 1);
     axi_write(REG_ERR_CLEAR, 32'd1);
-    idle(2);
+    idle(1);
     clk_reset(1);
     idle(12);
     expect_log("clear_rst, ERR_CLEAR then rst_n", 32'd0, 0);
@@ -859,6 +885,8 @@ class careen_l1d_reset_bench;
     rng = new(seed);
     judging = 1'b0;
     returned_any = 1'b0;
+    loads_taken = 2'b00;
+    loads_held = 1'b0;
     rst_n_before = 1'b0;
     clk_release = -10;
     ready_seen = 4'h0;
@@ -894,7 +922,7 @@ class careen_l1d_reset_bench;
     ports.cfg_rready = 1'b1;
     ports.scan_en = 1'b0;
     ports.scan_in = '0;
-    @(ports.sampled);
+    @(ports.drive);
     $display("test %s seed %0d", test_name, seed);
     case (test_name)
       "inject_rst": test_inject_rst();
@@ -1117,8 +1145,12 @@ module careen_l1d_reset_tb;
     $finish;
   end
 
-  // Outputs reach the bench as one copy per cycle, taken mid-cycle
+  // Outputs reach the bench as one copy per cycle, taken 10 ps before the
+  // rising clk edge so that they follow the inputs written after the falling
+  // edge, as the receiving registers see them
   always @(negedge clk) begin
+    -> ports.drive;
+    #(period_ns / 2.0 - 0.010);
     ports.lsu_ready = lsu_ready;
     ports.lsu_st_ready = lsu_st_ready;
     ports.rvalid = rvalid;
