@@ -23,17 +23,20 @@ The ERR_CLEAR handshake was left as it is. A clear that ``rst_n`` cuts short is 
 Tests
 -----
 
-The testbench runs five tests, each in the project's simulator on the RTL of release 1.2 (289f0c0) and on the mended RTL. Its monitor checks in every cycle of every test that the load outputs are low while ``rvalid`` is low, that ``evict_data`` holds and ``evict_error`` is low while ``evict_data_valid`` is low, and that no response comes from the second reset cycle on.
+The testbench runs five tests, each in the project's simulator on the RTL of release 1.2 (289f0c0) and on the mended RTL. Its monitor judges the outputs at the end of each cycle, after that cycle's inputs, as a receiver registers them, and checks in every cycle of every test that the load outputs are low while ``rvalid`` is low, that ``evict_data`` holds and ``evict_error`` is low while ``evict_data_valid`` is low, and that no response comes from the second reset cycle on.
 
 ============== ======================================================= ================================ =========
 Test           Stimulus                                                Release 1.2 RTL                  Mended
 ============== ======================================================= ================================ =========
-inject_rst     ``rst_n`` for one cycle at f+6, f+7, f+8 after an       fails at f+6 and f+7: a store's  passes
-               injected fill, and before the injected write            word returns with the error
+inject_rst     ``rst_n`` for one cycle at f+6, f+7, f+8 after an       fails at f+6, f+7 and f+8: a     passes
+               injected fill, and before the injected write            store's word returns with the
+                                                                       error
 inject_axi_rst ``axi_rst_n`` for one ``axi_clk`` cycle from f+3, f+4,  fails at f+6 and f+8: INJECT     passes
                f+6, f+8, then INJECT read and written at once          reads 1 after the reset
-evict_rst      ``rst_n`` from e+8 and from e+9 for 12 cycles           fails: ``evict_data`` changes    passes
-                                                                       without its valid
+evict_rst      ``rst_n`` from e+8 and from e+9 for 12 cycles           fails in both: ``evict_data``    passes
+                                                                       changes, and at e+9
+                                                                       ``evict_error`` rises, without
+                                                                       the valid
 load_rst       ``rst_n`` at t+4 and t+5 of loads on both ports         fails: data without ``rvalid``   passes
 clear_rst      ERR_CLEAR across each reset, and right after            passes                           passes
                ``axi_rst_n``
@@ -41,9 +44,12 @@ clear_rst      ERR_CLEAR across each reset, and right after            passes   
 
 ::
 
-   MISMATCH cycle 686: inject_rst f+6, set 201: evicted line differs: bank 3 e380efc0e1145a07 error 1, expected e380efc0e1145a03 error 0;
-   MISMATCH cycle 232: inject_axi_rst f+6: INJECT reads 00000001 after axi_rst_n, expected 0
-   MISMATCH cycle 88: evict_data changed while evict_data_valid is low: bank 0 c4b0389983c23088 error 0, expected 4c6c5f74c2c37965 error 0; ...
+   MISMATCH cycle 690: inject_rst f+6, set 201: evicted line differs: bank 3 e380efc0e1145a07 error 1, expected e380efc0e1145a03 error 0;
+   MISMATCH cycle 247: inject_axi_rst f+6: INJECT reads 00000001 after axi_rst_n, expected 0
+   MISMATCH cycle 92: evict_data changed while evict_data_valid is low: bank 0 c4b0389983c23088 ..., expected 4c6c5f74c2c37965 ...
+   MISMATCH cycle 190: evict_error 00100000 while evict_data_valid is low
    MISMATCH cycle 36: lsu_ld0_rvalid low with data 5bf67dcfdbe87be2 way 0 hit 0 conflict 0
 
-On the mended RTL the main bench's 12 runs pass in the project's simulator and in the sign-off command's bench check, the gating bench's 4 runs pass in the command's coverage check, and every test above passes with seeds 1, 7, 23 and 101 as well. Clear_rst passes on both RTLs and stays as a test of the ERR_CLEAR rule.
+A first version of the monitor copied the outputs at the falling edge, before that cycle's inputs, and saw ``evict_data_valid`` with the ``rst_n`` of the cycle before, so the case from e+9 passed on release 1.2's RTL. Judged at the end of the cycle, it fails there as above.
+
+On the mended RTL the main bench's 12 runs pass in the project's simulator and in the sign-off command's bench check, the gating bench's 4 runs pass in the command's coverage check, and every test above passes with seeds 11 and 12 as well. Clear_rst passes on both RTLs and stays as a test of the ERR_CLEAR rule.
