@@ -50,7 +50,7 @@ CI_DIR := build/ci
 # A step waits for the steps that build its inputs, so that no file is built twice or by two steps at once.
 ci_after_bench := lock
 ci_after_synth-top := synth-bank
-ci_after_equiv-bank := synth-bank
+ci_after_equiv-bank := equiv-placed-bank
 ci_after_equiv-top := synth-top
 ci_after_place-bank := synth-bank
 ci_after_place-top := synth-top place-bank

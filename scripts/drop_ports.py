@@ -19,9 +19,13 @@ def main(argv):
         listed = re.compile(rf"([(,]\s*){name}(\s*[,)])")
         if not declaration.search(text):
             sys.exit(f"drop_ports: no output {port} in {source}")
+        width = declaration.search(text).group(1) or ""
         text = declaration.sub("", text, count=1)
         text = assignment.sub("", text)
         text = listed.sub(lambda match: match.group(1) if match.group(2).strip() == "," else match.group(2), text, count=1)
+        # A port that a cell still drives stays as a wire of that cell.
+        if re.search(rf"\.\w+\s*\(\s*{name}\s*\)", text):
+            text = re.sub(r"(\bmodule\b[^;]*;\s*\n)", lambda match: match.group(1) + f"  wire {width}{port};\n", text, count=1)
     open(target, "w").write(text)
     return 0
 
