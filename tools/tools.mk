@@ -64,10 +64,38 @@ build/eqcheck/$(1)/pass: build/synth/$(1)/$(1).v
 	tail -n 5 $$(BUILD_REAL)/eqcheck/$(1)/run.log
 	touch $$@
 endef
-# The RTL models each clock gate as a latch and an AND, which eqcheck's control rule cannot pair with
-# the library's gate cell, so the bank's job turns the rule off too. The gated registers are still
-# compared, and glitches at the gates are left to the clock-gating check of timing.
-$(eval $(call eqcheck_rules,l1d_bank,clk,,"control_rule: off"))
+# The bank's synthesized netlist is proven against the RTL in two steps: against the placed netlist
+# here, and the placed netlist against the RTL by equiv-placed-bank. Directly against the RTL,
+# eqcheck 0.14 finds no relation between the registers since the INJECT handshake registers keep
+# their state across rst_n (no answer within two minutes, with or without the synthesis hints or
+# scan_en held, and none in 39 minutes with rst_n and inject_req named as the reset). As in the
+# placed job, scan_en is held at 0 and scan_out is left out of both sides. The RTL models each clock
+# gate as a latch and an AND, which eqcheck's control rule cannot pair with the library's gate cell,
+# so the rule is off; glitches at the gates are left to the clock-gating check of timing.
+build/eqcheck/l1d_bank/pass: build/synth/l1d_bank/l1d_bank.v build/eqcheck/l1d_bank_placed/pass scripts/drop_ports.py
+	rm -rf $(BUILD_REAL)/eqcheck/l1d_bank
+	mkdir -p $(BUILD_REAL)/eqcheck/l1d_bank/in
+	python3 scripts/drop_ports.py build/synth/l1d_bank/l1d_bank.v $(BUILD_REAL)/eqcheck/l1d_bank/in/netlist.v scan_out
+	cp $(BUILD_REAL)/eqcheck/l1d_bank_placed/in/netlist.v $(BUILD_REAL)/eqcheck/l1d_bank/in/placed.v
+	cp $(BUILD_REAL)/eqcheck/l1d_bank_placed/in/reference.v.boxes $(BUILD_REAL)/eqcheck/l1d_bank/in/reference.v.boxes
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/placed.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: 'l1d_bank'" \
+	  "verilog_design2_top: 'l1d_bank'" \
+	  "liberty_files:" $(foreach lib,$(cell_libs) $(SRAM_LIBS),"  - '$(lib)'") \
+	  "mode: replace" \
+	  "clock:" "  - 'clk'" \
+	  "constants: {scan_en: 0}" \
+	  "control_rule: off" \
+	  "threads: $(EQCHECK_THREADS)" \
+	  "budget_wall_s: $(EQCHECK_WALL_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(BUILD_REAL)/eqcheck/l1d_bank/job.yaml
+	cd $(BUILD_REAL)/eqcheck/l1d_bank && eqcheck --config job.yaml > run.log 2>&1 || { tail -n 30 run.log; exit 1; }
+	tail -n 5 $(BUILD_REAL)/eqcheck/l1d_bank/run.log
+	touch $@
 # Two clocks need control_rule off, which leaves glitches and crossings to the timing and crossing checks.
 $(eval $(call eqcheck_rules,careen_l1d,clk axi_clk,l1d_bank,"control_rule: off"))
 
