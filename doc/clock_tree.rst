@@ -49,18 +49,18 @@ Release 1.1 puts clock gates on the macros and on the register groups that hold 
 - The bank's clock arcs are written again from the gated bank, and the top's delay buffers are matched to them.
 - The clock report gives each kind of gate's clock pin and registers at SS and FF, beside the ungated registers of each level (``make handoff-timing``).
 
-On route-17 (release 1.2) the groups are, from the tree stage's log (``build/pnr/top/8_clock_tree.log``: the delay buffers that each root gets, and the sinks of each tap's net):
+On route-18 (release 1.3) the groups are, from the tree stage's log (``build/pnr/top/8_clock_tree.log``: the delay buffers that each root gets, and the sinks of each tap's net):
 
 =============== ============================== ===========================================
 Group           Delay buffers                  Registers
 =============== ============================== ===========================================
-north 0-6       4, 3, 1, 2, 3, 3, 3            114, 180, 333, 253, 423, 166, 185
-south 1-6       3, 3, 2, 2, 2, 3               16, 19, 65, 56, 50, 12 (ungated)
+north 0-6       3, 3, 2, 2, 1, 3, 4            113, 36, 234, 531, 688, 154, 23
+south 2-5       4, 2, 3, 4                     3, 63, 23, 4 (ungated)
 gates south 0-7 1 each                         two gates and 128 registers each
-axi_clk         14 ungated, 11 gated           5 ungated, 54 behind three gates
+axi_clk         13 ungated, 11 gated           8 ungated, 54 behind three gates
 =============== ============================== ===========================================
 
-The south taps of leaves 0 and 7 and the north tap of leaf 7 have no ungated registers and are taken out. Earlier versions of this table gave route-14's groups, with south 1-5 only, and said that leaf 6 had no south tap, which no longer held from route-15 on.
+The south taps of leaves 0, 1, 6 and 7 and the north tap of leaf 7 have no ungated registers and are taken out. The routability target of release 1.3 packs the north strip's logic towards its centre, so the taps of leaves 3 and 4 carry most of its registers.
 
 Tap arrivals
 ------------
