@@ -34,16 +34,24 @@ handoff_libs = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner)="$(call corner
 
 # CLOCK REFERENCES
 # The mean arrival of each clock at the registers of the built tree, and the
-# register nearest it, with the level's own constraints, both corners in one
-# session. $(1) level, $(2) mode, $(3) netlists and parasitics
+# register nearest it, with the level's own constraints, in one session for
+# each corner, as sign-off times them. With both corners loaded the SDC
+# helper chose one register for both, and the hand-off missed flat timing's
+# FF setup slack by 2.3 ps on route-18. $(1) level, $(2) mode, $(3) netlists
+# and parasitics
 define handoff_reference_rules
 $(HANDOFF_WORK)/reference_$(1)_$(2).txt: scripts/clock_reference.tcl constraints/$(1).$(2).sdc constraints/$(1).ports.sdc $(3)
 	mkdir -p $(HANDOFF_WORK)
-	REFERENCE_LEVEL=$(1) REFERENCE_MODE=$(2) REFERENCE_CORNERS="$(HANDOFF_CORNERS)" REFERENCE_SDC=constraints/$(1).$(2).sdc \
-	  REFERENCE_TOP_DIR=$(SIGNOFF_TOP_DIR) REFERENCE_BANK_DIR=$(SIGNOFF_BANK_DIR) REFERENCE_OUT=$$@ \
-	  $$(call handoff_libs,REFERENCE_LIBS) \
-	  $(HANDOFF_TIMER) -exit scripts/clock_reference.tcl > $(HANDOFF_WORK)/reference_$(1)_$(2).log 2>&1 \
-	  || { grep '^clock_reference\|rror' $(HANDOFF_WORK)/reference_$(1)_$(2).log | head -20; rm -f $$@; exit 1; }
+	rm -f $$@
+	for corner in $(HANDOFF_CORNERS); do \
+	  REFERENCE_LEVEL=$(1) REFERENCE_MODE=$(2) REFERENCE_CORNERS=$$$$corner REFERENCE_SDC=constraints/$(1).$(2).sdc \
+	    REFERENCE_TOP_DIR=$(SIGNOFF_TOP_DIR) REFERENCE_BANK_DIR=$(SIGNOFF_BANK_DIR) REFERENCE_OUT=$$@.$$$$corner \
+	    $$(call handoff_libs,REFERENCE_LIBS) \
+	    $(HANDOFF_TIMER) -exit scripts/clock_reference.tcl > $(HANDOFF_WORK)/reference_$(1)_$(2)_$$$$corner.log 2>&1 \
+	    || { grep '^clock_reference\|rror' $(HANDOFF_WORK)/reference_$(1)_$(2)_$$$$corner.log | head -20; rm -f $$@.*; exit 1; }; \
+	  if [ -f $$@ ]; then grep -v '^#' $$@.$$$$corner >> $$@; else cat $$@.$$$$corner > $$@; fi; \
+	  rm -f $$@.$$$$corner; \
+	done
 	cat $$@
 endef
 
