@@ -3,7 +3,7 @@ Careen-L1D integration
 
 Careen-L1D is delivered as one hard block, ``careen_l1d``, of 722.304 x 180.630 um in ASAP7. It holds eight placed copies of the hardened bank ``l1d_bank`` (``u_bank0`` to ``u_bank7``) in one row between a north and a south strip. The load-store interface is on the north edge, the fill and eviction buses on the south edge, and AXI4-Lite and scan on the west edge. Signals route on M2 to M7 over the rails on M1, and M8 and M9 carry the supply mesh. The floorplan and clock tree are described in *Careen-L1D floorplan* and *Careen-L1D clock tree*, and the ports in *Careen-L1D interface*.
 
-Release 1.2 is ``make signoff`` from a clean checkout of commit 253ea4d (route-17), which rebuilt both levels from the committed files and ran the sign-off command at each level, followed by the project's own checks, and ``make release`` from a clean checkout of 7fd5663, whose code is the same (``runs/release_1_2.rst``, ``runs/reports/l1d_bank_signoff_1_2.txt``, ``runs/reports/careen_l1d_signoff_1_2.txt``). Both levels give ``SIGNOFF PASS`` under both, with nothing pending. Every figure below names its run. The static drop was judged with the top fed at all of its M9 pin shapes, since no bump map is given yet, and SRAM figures rest on typical-only views and are estimates.
+Release 1.3 is ``make signoff`` from a clean checkout of commit 88359a1 (route-18), which rebuilt both levels from the committed files and ran the sign-off command at each level, followed by the project's own checks, and ``make release`` from a clean checkout of a6a4f60, whose code is the same (``runs/release_1_3.rst``, ``runs/reports/l1d_bank_signoff_1_3.txt``, ``runs/reports/careen_l1d_signoff_1_3.txt``). Both levels give ``SIGNOFF PASS`` under ``make signoff``, with nothing pending. Every figure below names its run. The static drop was judged with the top fed at all of its M9 pin shapes, since no bump map is given yet, and SRAM figures rest on typical-only views and are estimates.
 
 Hand-over views
 ---------------
@@ -49,28 +49,31 @@ the same three
 Constraints for chip integration
 --------------------------------
 
-The project's constraints take their port delays from the mean clock arrival of the built tree through the sign-off command's SDC helper. The hand-off SDC replaces that reference by fixed delays. For each clock, the reference register is the one that the helper itself chooses in a session with both corners loaded, the register whose midpoint between early and late arrival lies nearest the mean at its worst corner, and its late arrival serves input maximum and output minimum delays, its early arrival input minimum and output maximum. The values, from the sign-off netlists and parasitics of release 1.2 (route-17, ``build/handoff/timing/reference_*.txt``), are in ps.
+The project's constraints take their port delays from the mean clock arrival of the built tree through the sign-off command's SDC helper. The hand-off SDC replaces that reference by fixed delays. For each clock and corner, the reference register is the one that the helper itself chooses in a session with that corner alone loaded, as sign-off times each corner, the register whose midpoint between early and late arrival lies nearest the mean, and its late arrival serves input maximum and output minimum delays, its early arrival input minimum and output maximum. The values, from the sign-off netlists and parasitics of release 1.3 (route-18, ``build/handoff/timing/reference_*.txt``), are in ps.
 
-=========================== ================================================== =============== ===============
-Level and clock             Reference register                                 SS early / late FF early / late
-=========================== ================================================== =============== ===============
-``careen_l1d``, ``clk``     ``u_bank5/u_merge_buffer.order[129]``              348.5 / 405.8   224.0 / 258.8
-``careen_l1d``, ``axi_clk`` ``u_config.cfg_rdata[20]``                         382.5 / 440.2   219.9 / 250.3
-``l1d_bank``, ``clk``       ``u_merge_buffer.g_entry[15].age_q[3]``            149.9 / 180.3   88.9 / 105.2
-=========================== ================================================== =============== ===============
+=========================== ====== ================================================== ===============
+Level and clock             Corner Reference register                                 Early / late
+=========================== ====== ================================================== ===============
+``careen_l1d``, ``clk``     SS     ``u_bank1/g_read_register[0].data_q[14]``          337.8 / 397.2
+``careen_l1d``, ``clk``     FF     ``u_bank6/u_merge_buffer.g_entry[20].age_q[3]``    219.3 / 255.0
+``careen_l1d``, ``axi_clk`` SS     ``u_config.inject_bit_a[1]``                       380.9 / 436.8
+``careen_l1d``, ``axi_clk`` FF     ``u_config.inject_bit_a[0]``                       219.7 / 249.8
+``l1d_bank``, ``clk``       SS     ``g_read_register[3].data_q[28]``                  138.4 / 168.9
+``l1d_bank``, ``clk``       FF     ``u_merge_buffer.g_entry[8].set_q[5]``             84.0 / 99.0
+=========================== ====== ================================================== ===============
 
-A fresh timer session without the helper, on the hand-off netlists and SPEF, reads the hand-off SDC and gives the worst slacks of flat timing within 0.6 ps on release 1.2 (``build/handoff/timing/slack_check.txt``, a copy in ``runs/reports/handoff_slack_check_1_2.txt``):
+A fresh timer session without the helper, on the hand-off netlists and SPEF, reads the hand-off SDC and gives the worst slacks of flat timing within 0.7 ps on release 1.3 (``build/handoff/timing/slack_check.txt``, a copy in ``runs/reports/handoff_slack_check_1_3.txt``):
 
 ====== ====== =============== ============ ============== ===========
 Mode   Corner Setup, hand-off Setup, flat  Hold, hand-off Hold, flat
 ====== ====== =============== ============ ============== ===========
-func   SS     50.29           50.7         38.13          38.1
-func   FF     230.16          229.6        13.88          13.9
-shift  SS     7,735.32        7,735.3      38.13          38.1
-shift  FF     7,848.83        7,848.8      13.88          13.9
+func   SS     114.40          114.3        38.51          38.5
+func   FF     250.16          249.5        12.91          12.9
+shift  SS     7,625.77        7,625.8      38.51          38.5
+shift  FF     7,799.80        7,799.9      12.91          12.9
 ====== ====== =============== ============ ============== ===========
 
-Slacks are in ps. The flat figures are those of ``make checks`` in the same ``make signoff``. Until release 1.1 the reference came from a search of the project's own. On route-16 it chose another register (``u_bank5/...g_entry[4].set_q[0]``, 353.5 / 410.1 at SS) than the helper (``u_bank3/...g_entry[17].data_q[11]``, 352.7 / 410.9), whose midpoint lies within 0.1 ps of it, and the hand-off's setup slack at SS came out 1.62 ps off flat timing's, past the 1.0 ps that the hand-off allows. With the helper's choice route-16 came within 0.04 ps.
+Slacks are in ps. The flat figures are those of ``make checks`` in the same ``make signoff``. Until release 1.1 the reference came from a search of the project's own. On route-16 it chose another register (``u_bank5/...g_entry[4].set_q[0]``, 353.5 / 410.1 at SS) than the helper (``u_bank3/...g_entry[17].data_q[11]``, 352.7 / 410.9), whose midpoint lies within 0.1 ps of it, and the hand-off's setup slack at SS came out 1.62 ps off flat timing's, past the 1.0 ps that the hand-off allows. With the helper's choice route-16 came within 0.04 ps. On route-18 one register chosen for both corners, in a session with both loaded, left the FF setup slack 2.3 ps off flat timing's, which takes each corner's register in a session of its own, so the hand-off now does the same.
 
 The session runs in the layout tool's timer (``make handoff-timing``). Plain OpenSTA keeps one parasitic network for each driver, so a net across a bank's edge keeps only the SPEF read last and the clock reached the bank registers 45 to 160 ps early on route-12. An integrator's timer must join the two levels' parasitics across each bank's edge.
 
@@ -91,7 +94,7 @@ out    700       ``rsp_ecc_*``, ``inject_ack``, ``mb_high``, ``err_*``, ``evict_
                  ``scan_out``
 ====== ========= ============================================================================
 
-The top's ports follow the requirements, except ``rst_n``, for which they give no figure. Its 300 ps is the block's own demand on the core. ``rst_n`` gates the readies straight to the output pins, so the core must drive it from a register, and close enough that it arrives within 300 ps of the clock edge. On release 1.2 the path from ``rst_n`` to a ready output is the worst of flat timing, with +50.7 ps of setup slack at SS (route-17, flat-13). The 560 ps of the other core inputs, 260 ps more, would make it fail. The same driver, load and zero minimum apply to every port.
+The top's ports follow the requirements, except ``rst_n``, for which they give no figure. Its 300 ps is the block's own demand on the core. ``rst_n`` gates the readies straight to the output pins, so the core must drive it from a register, and close enough that it arrives within 300 ps of the clock edge. On release 1.3 the path from ``rst_n`` to a ready output is the worst of flat timing, with +114.3 ps of setup slack at SS (route-18, flat-14). The 560 ps of the other core inputs, 260 ps more, would make it fail. The same driver, load and zero minimum apply to every port.
 
 ===================================== =========== ========= ==========
 Top ports                             Clock       In (ps)   Out (ps)
@@ -112,19 +115,19 @@ Clock
 
 ``clk`` enters on M7 at the centre of the north edge (361.168, 180.595 um). From there a symmetric binary H-tree of BUFx16f_ASAP7_75t_L cells runs along one trunk row in the north strip on M6 and drops on M7 to the clock pin at the centre of each bank, which is 1.0 x 0.160 um on M6. Every branch from the pin to a bank passes the same four buffers and the same wire. Each bank builds its own tree from that pin. The top's own registers hang from north and south taps at each leaf, and its clock gates from gate taps beside them, behind delay buffers that bring each group's mean arrival to that of the banks' registers. ``axi_clk`` enters on the west edge, has a tree of its own, and is matched the same way. It is a synchronous half-rate clock from the same source, in phase with ``clk``.
 
-The insertion target is 595 ps and the skew target 100 ps, both over every register of ``clk`` at both levels. The figures below are from flat timing of both levels on the sign-off netlists and parasitics of release 1.2, route-17 (``build/handoff/clock_report.txt``, a copy in ``runs/reports/careen_l1d_clock_report_1_2_route17.txt``), in ps. The report also gives each kind of clock gate's clock pin and registers at both corners.
+The insertion target is 595 ps and the skew target 100 ps, both over every register of ``clk`` at both levels. The figures below are from flat timing of both levels on the sign-off netlists and parasitics of release 1.3, route-18 (``build/handoff/clock_report.txt``, a copy in ``runs/reports/careen_l1d_clock_report_1_3_route18.txt``), in ps. The report also gives each kind of clock gate's clock pin and registers at both corners.
 
 ========================================== ============== ============== ========
 Figure                                     SS             FF             Target
 ========================================== ============== ============== ========
-arrival at the bank clock pins, late       218.4-235.5    143.7-159.3
-insertion, latest register of ``clk``      426.0          274.1          595
-skew, registers of ``clk``, both levels    42.8           32.5           100
-skew within each bank                      27.4           22.8
-skew of the top's ``clk`` registers        38.8           30.2
-skew of the ``axi_clk`` registers          30.9           21.0
-worst hold, top to bank                    +133.5         +60.4
-worst hold, bank to top                    +100.8         +41.1
+arrival at the bank clock pins, late       218.4-239.6    144.4-161.8
+insertion, latest register of ``clk``      411.9          267.6          595
+skew, registers of ``clk``, both levels    43.4           30.1           100
+skew within each bank                      28.8           17.6
+skew of the top's ``clk`` registers        28.8           23.2
+skew of the ``axi_clk`` registers          33.1           18.9
+worst hold, top to bank                    +124.9         +56.5
+worst hold, bank to top                    +92.2          +38.9
 ========================================== ============== ============== ========
 
 The clock report gives the worst hold across the boundary for each bank and direction. The top's layout stage reports its own view of the taps in ``build/pnr/top/reports/13_taps.rpt``, from the router's extraction and the banks' Liberty arcs.
@@ -135,9 +138,9 @@ Power
 - Supply pins are ``VDD`` and ``VSS`` on M9 at the top (41 pin shapes of VDD and 42 of VSS), the straps of a 1.6 um mesh at a 17.28 um pitch. M8 carries the second layer of the mesh, 1.6 um wide at a 21.6 um pitch. The mesh is meant to be fed from bumps on M9.
 - Each bank has its supply pins on M6 (51 shapes per net), and the top reaches them by V6 to V8 stacks from its M9 straps.
 - The static IR drop is shared out as 1.0% in a bank and 2.0% at the top (``signoff/l1d_bank.limits.toml``, ``signoff/careen_l1d.limits.toml``), since the drops of the two levels add.
-- The bank's sign-off run of release 1.2 (signoff-36) measured 0.32% of 0.70 V with ideal supplies at its M6 pins, at 18.21 mW. The SRAMs count as 1.8 mW per 256x64 and 1.0 mW per 256x32.
-- The top's sign-off run of release 1.2 (route-17, signoff-50) measured 1.36% with ideal supplies at its M9 pin shapes, at 153.80 mW, of which the eight banks take 145.66 mW (18.21 mW each, from the bank's own run) and the top's own logic 8.14 mW. A bump map would move the feed points and raise the drop.
-- The top's own 8.14 mW lies 0.06 mW under release 1.1's target of 8.2 mW. Release 1.1 measured 7.36 mW, but on an activity in which the inputs that the testbench's class writes (``fill_data``, ``evict_*``, ``cfg_wdata`` and others) never moved, because the sign-off command's simulator did not pass the class's writes to the ports. With the testbench's port copies of release 1.2 they toggle as the workload drives them, and release 1.1's own layout then gives 8.01 mW (``runs/top_power_1_2.rst``).
+- The bank's sign-off run of release 1.3 (signoff-57) measured 0.20% of 0.70 V with ideal supplies at its M6 pins, at 18.13 mW. The SRAMs count as 1.8 mW per 256x64 and 1.0 mW per 256x32.
+- The top's sign-off run of release 1.3 (route-18, signoff-58) measured 1.26% with ideal supplies at its M9 pin shapes, at 152.83 mW, of which the eight banks take 145.03 mW (18.13 mW each, from the bank's own run) and the top's own logic 7.80 mW. A bump map would move the feed points and raise the drop.
+- The top's own 7.80 mW lies 0.40 mW under release 1.1's target of 8.2 mW. It depends on the top's placement: the first layout of release 1.3, at release 1.2's settings, gave 8.54 mW (``runs/top_power_1_3.rst``). Release 1.1's own figure of 7.36 mW rested on an activity in which the inputs that the testbench's class writes never moved (``runs/top_power_1_2.rst``).
 
 Scan
 ----

@@ -157,4 +157,17 @@ route-18i                     careen_l1d GDS              +66.3     0         +1
 route-18j                     careen_l1d GDS              +99.6     0         +14.0 (FF)      3 (3)     0      \-           top_power_1_3
 route-18k                     careen_l1d GDS              +64.2     0         +13.9 (FF)      0 (0)     0      \-           top_power_1_3
 route-18l                     careen_l1d GDS              +87.7     0         +14.2 (FF)      0 (0)     0      \-           top_power_1_3
+signoff-51                    careen_l1d power, slack     +129.0    0         +13.1 (FF)      \-        \-     \-           top_power_1_3
+signoff-52                    l1d_bank   power, slack     +79.9     0         +18.5 (FF)      \-        \-     \-           top_power_1_3
+signoff-53                    careen_l1d slack, electric  +118.8    0         +12.9 (FF)      \-        \-     \-           top_power_1_3
+route-18                      l1d_bank   GDS              +76.5     0         +18.9 (FF)      4 (0)     0      \-           release_1_3
+route-18                      careen_l1d GDS              +116.3    0         +13.7 (FF)      10 (4)    0      \-           release_1_3
+reset-1                       careen_l1d RTL simulation   \-        \-        \-              \-        \-     \-           reset_domains
+signoff-54                    l1d_bank   full sign-off    +79.9     0         +18.5 (FF)      \-        0      3,341.2      release_1_3
+signoff-55                    careen_l1d record, partial  +118.8    0         +12.9 (FF)      \-        \-     \-           release_1_3
+signoff-56                    careen_l1d record, size     \-        \-        \-              \-        \-     \-           release_1_3
+ci-9                          both       CI, 16 of 17     \-        \-        \-              \-        \-     \-           release_1_3
+signoff-57                    l1d_bank   full sign-off    +79.9     0         +18.5 (FF)      \-        0      3,341.2      release_1_3
+signoff-58                    careen_l1d full sign-off    +118.8    0         +12.9 (FF)      \-        0      \-           release_1_3
+flat-14                       both       sign-off netlist +114.3    0         +12.9 (FF)      \-        \-     29,438.9     release_1_3
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================

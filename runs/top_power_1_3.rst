@@ -62,7 +62,7 @@ top's own, total                8.141     8.542     7.797
 The fix
 -------
 
-Route-18 is route-18g: the routability target of 0.8 (``flow/top/settings.tcl``), with the placer's default seed, built again in the release's work tree to the same DEF, byte for byte. The four trials at 0.75 and 0.8 gave 7.73 to 7.85 mW over two draws each, 0.35 to 0.47 mW under the share, against 8.46 to 9.01 mW at 0.65. Route-18 leaves 4 edges over the reserve after the repair, by 5 tracks in all and each with free tracks, as the bank has had edges over it since release 1.1, and the detailed route is clean. The command's slack and electrical checks passed on it (+118.8 ps setup, +12.9 ps hold at the top).
+Route-18 is route-18g: the routability target of 0.8 (``flow/top/settings.tcl``), with the placer's default seed, built again in the release's work tree to the same DEF, byte for byte. The four trials at 0.75 and 0.8 gave 7.73 to 7.85 mW over two draws each, 0.35 to 0.47 mW under the share, against 8.46 to 9.01 mW at 0.65. Route-18 leaves 4 edges over the reserve after the repair, by 5 tracks in all and each with free tracks, as the bank has had edges over it since release 1.1, and the detailed route is clean. The command's slack and electrical checks passed on it (signoff-53: +118.8 ps setup, +12.9 ps hold at the top). Route-18a's figures come from signoff-51 (power, slack and electrical, +129.0 ps and +13.1 ps) beside the bank's run on the same bank (signoff-52, 18.13 mW).
 
 - Only the top's own power was measured in the trials. The block's figure and the banks' are in ``runs/release_1_3.rst``.
 - The draws show the spread of one setting over two placements each, not a rule. A later change to the top's placement or repair should measure the power again.
