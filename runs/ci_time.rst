@@ -70,6 +70,13 @@ A run (ci-7) from a clean clone of commit f07ee8b, the code of release 1.2's fir
 
 A run (ci-8) from a clean clone of commit 555260c, whose code is that of release 1.2 (253ea4d), with an empty home folder and nothing else running, passed all 17 steps in 9.8 minutes (586 s, the mutant step 585 s of them).
 
+On release 1.3
+--------------
+
+A run (ci-9) from a clean clone of commit 88359a1, the code of release 1.3, with an empty home folder, passed 16 of its 17 steps in 14.2 minutes. The bank's equivalence step ended with ``INCONCLUSIVE (exit 2)`` after 81 s, since the checker finds no register relation between the bank's synthesized netlist and the RTL once the INJECT handshake registers keep their state across ``rst_n`` (tools/README.rst, Equivalence). The sign-off runs of ``runs/release_1_3.rst`` ran beside it.
+
+A run (ci-10) from a clean clone of commit b6292d7, which proves the bank's synthesized netlist through the placed one, with an empty home folder, passed all 17 steps in 10.5 minutes (631 s, the mutant step 630 s of them), beside the top's release run at two cores. The bank's equivalence step now follows the placed proof and took 11 s.
+
 Not measured and still open
 ---------------------------
 
