@@ -172,4 +172,5 @@ signoff-58                    careen_l1d full sign-off    +118.8    0         +1
 flat-14                       both       sign-off netlist +114.3    0         +12.9 (FF)      \-        \-     29,438.9     release_1_3
 ci-10                         both       CI, 17 of 17     \-        \-        \-              \-        \-     \-           ci_time
 release-6                     l1d_bank   release bars     +79.9     0         +18.5 (FF)      \-        0      3,341.2      release_1_3
+release-6                     careen_l1d release bars     +118.8    0         +12.9 (FF)      \-        0      \-           release_1_3
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================

@@ -66,7 +66,16 @@ Hand-off
 Release bars
 ------------
 
-A clean clone of a6a4f60, placed where the lock check finds the locked limits, with an empty build folder, ran ``make release``, rebuilding both levels to the same DEFs. Its bank's run passed, the record check comparing 18 figures with the committed ``runs/signoff.csv`` (release-6, ``runs/reports/l1d_bank_release_1_3.txt``). Its top's run was held at its start until the sign-off run's top had ended, since the two together would not fit the machine's memory, and has not ended at the time of this record.
+A clean clone of a6a4f60, placed where the lock check finds the locked limits, with an empty build folder, ran ``make release``, rebuilding both levels to the same DEFs. Its bank's run passed, the record check comparing 18 figures with the committed ``runs/signoff.csv`` (release-6, ``runs/reports/l1d_bank_release_1_3.txt``). Its top's run was held at its start until the sign-off run's top had ended, since the two together would not fit the machine's memory (one whole top run keeps about 24 GB). The watcher that held it did not resume it when that run ended at 01:29, and it was resumed by hand at 02:12. It then ran alone but for CI's run ci-10 (``runs/reports/careen_l1d_release_1_3.txt``):
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 1817 s
+   PASS  mutants      2 of 2 items passed, 3901 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS careen_l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The bank's run ended with ``SIGNOFF PASS l1d_bank: 29 passed``. ``make release`` took 209 minutes with the wait. Release 1.3 is signed off at both levels, with nothing on the pending list.
 
 What was not run
 ----------------

@@ -4,7 +4,7 @@ Careen-L1D is the 64 KB, four-way, sum-addressed L1 data cache of one server cor
 
 ![Careen-L1D, routed](doc/images/careen_l1d_small.png)
 
-**Status: release 1.3 is signed off at both levels.** From a clean checkout, `make signoff` of commit 88359a1 gave SIGNOFF PASS for the bank partition `l1d_bank` (28 passed, signoff-57) and for the top `careen_l1d` (29 passed, signoff-58) on route-18, and the project's own checks passed on the same runs (flat-14). `make handoff` built every view, with its clock references taken one corner a session (`runs/release_1_3.rst`). `make release` of commit a6a4f60, whose code is that of 88359a1, has not ended yet; its bank's run gave SIGNOFF PASS with the release bars (29 passed). No row is pending. Release 1.2 (commit 253ea4d, with 7fd5663's figures) and release 1.0 (commit 9851da9) are signed off; release 1.1 (commit 7213a64) is not signed off at the top. No earlier release was rebuilt for release 1.3.
+**Status: release 1.3 is signed off at both levels.** From a clean checkout, `make signoff` of commit 88359a1 gave SIGNOFF PASS for the bank partition `l1d_bank` (28 passed, signoff-57) and for the top `careen_l1d` (29 passed, signoff-58) on route-18, and the project's own checks passed on the same runs (flat-14). `make handoff` built every view, with its clock references taken one corner a session (`runs/release_1_3.rst`). `make release` of commit a6a4f60, whose code is that of 88359a1, gave SIGNOFF PASS with the release bars at both levels (29 and 30 passed, record 18 of 18 each, release-6). No row is pending. Release 1.2 (commit 253ea4d, with 7fd5663's figures) and release 1.0 (commit 9851da9) are signed off; release 1.1 (commit 7213a64) is not signed off at the top. No earlier release was rebuilt for release 1.3.
 
 ## Targets and results
 
@@ -87,7 +87,7 @@ The project needs the `signoff` command, the ASAP7 kit in `$FLOW_HOME/platforms/
 
 ## Releases
 
-Release 1.3 is the code of commit 88359a1 (route-18), with a6a4f60 adding the figures that its release bars compare with. It is a new layout run of both levels; no ECO script or patch was retired, and the top's routed ECO stage runs in the build as before. From clean checkouts, `make signoff` of 88359a1 gave SIGNOFF PASS at both levels and the project's own checks passed, `make handoff` on those runs, with the hand-off rules of commit c55c98d, built every view of [doc/integration.rst](doc/integration.rst), and `make release` of a6a4f60 gave SIGNOFF PASS with the release bars for the bank, while the top's release run had not ended (`runs/release_1_3.rst`). Later commits change the CI's bank equivalence job, the hand-off's clock references and documents, not the design. A clean-clone CI run of commit b6292d7 passed its 17 steps in 10.5 minutes (ci-10, `runs/ci_time.rst`).
+Release 1.3 is the code of commit 88359a1 (route-18), with a6a4f60 adding the figures that its release bars compare with. It is a new layout run of both levels; no ECO script or patch was retired, and the top's routed ECO stage runs in the build as before. From clean checkouts, `make signoff` of 88359a1 gave SIGNOFF PASS at both levels and the project's own checks passed, `make handoff` on those runs, with the hand-off rules of commit c55c98d, built every view of [doc/integration.rst](doc/integration.rst), and `make release` of a6a4f60 gave SIGNOFF PASS with the release bars at both levels (`runs/release_1_3.rst`). Later commits change the CI's bank equivalence job, the hand-off's clock references and documents, not the design. A clean-clone CI run of commit b6292d7 passed its 17 steps in 10.5 minutes (ci-10, `runs/ci_time.rst`).
 
 Release 1.2 is the code of commit 253ea4d (route-17), with 7fd5663 adding the figures that its release bars compare with. It replaces a first cut, route-16 (commit f07ee8b), which gave SIGNOFF PASS at both levels under `make signoff` but put the top's own power at 8.50 mW, over its share. From clean checkouts, `make signoff` of 253ea4d gave SIGNOFF PASS at both levels and the project's own checks passed, `make handoff` built every view of [doc/integration.rst](doc/integration.rst), and `make release` of 7fd5663 gave SIGNOFF PASS with the release bars at both levels (`runs/release_1_2.rst`). A clean-clone CI run (`make ci`) of commit 555260c, whose code is that of 253ea4d, passed its 17 steps in 9.8 minutes (ci-8, `runs/ci_time.rst`).
 
