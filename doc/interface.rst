@@ -190,7 +190,7 @@ In shift mode both clocks run at 100 MHz. Each chain is clocked by one clock alo
 Throughput
 ----------
 
-The block sustains two loads to different banks and one store in every cycle when, in every bank, loads plus twice the store drains (before coalescing) come to at most one a cycle and a bank's successive drains fall in different sets. The condition is counted over every span of cycles, so that in any n cycles the loads of a bank plus twice its stores come to at most n + 3, as the testbench's workload draws them. A store drain costs its bank two array cycles, since the check word is shared by the four ways, so a stream of stores that stays in one bank runs at 0.5 a cycle (rates-1), paced by ``lsu_st_ready``, with no store lost.
+A load takes one array cycle of its bank and a store drain two, since the check word is shared by the four ways. Two loads to different banks and one store in every cycle therefore need, in every bank, loads plus twice the stores (before coalescing) to come to at most one a cycle, and a bank's successive drains to fall in different sets. This is necessary for full rate, not sufficient: array cycles that a bank leaves free before a store's entry is allocated do not serve its drain, and a drain that has not had its two array cycles by the time its entry's age reaches 64 is due and takes those it still needs from loads, which return conflict (Load response; run span-1, *Throughput at the bank limit*). The testbench's workload draws its loads and stores so that in any n cycles the loads of a bank plus twice its stores come to at most n + 3, with addresses otherwise at random, and runs at 2.0 loads and 1.0 store a cycle (``+test=workload``, 2.000 and 1.000 in signoff-57 and signoff-58). A stream of stores that stays in one bank runs at 0.5 a cycle (rates-1), paced by ``lsu_st_ready``, with no store lost.
 
 Drains of one set cannot overlap, and the oldest entry drains first, so a younger entry of another set cannot use the free cycle. A stream of stores into one bank that takes the ways of a set in turn therefore runs slower, again paced by ``lsu_st_ready`` with no store lost. Over (s, w0), (s, w1), (s+1, w0), (s+1, w1) and so on it runs at 0.334 a cycle, and over the four ways of each set in turn at 0.286 (rates-1, *Throughput at the bank limit*, ``runs/store_rates.rst``).
 

@@ -276,4 +276,4 @@ The bank's ports are timed against the bank clock pin's mean arrival, from the s
 Throughput
 ----------
 
-In one bank, a load takes one array cycle and a drain two. The block sustains two loads to different banks and one store in every cycle while, in every bank, loads plus twice the drains are at most one a cycle, before coalescing, and a bank's successive drains fall in different sets. With uniformly random banks this comes to 0.25 + 2 x 0.125 = 0.5 a cycle in each bank. A store stream that stays in one bank, with no coalescing, runs at 0.5 a cycle, paced by ``lsu_st_ready``, when its successive drains fall in different sets. Drains of one set cannot overlap (Read-merge-write interlock), and the oldest entry drains first, so a younger entry of another set cannot use the free cycle, and a stream that takes the ways of one set in turn runs slower. The interface note (Careen-L1D interface, section Throughput) gives the span over which the condition is counted, and the rates of such streams and of random traffic. The testbench's workload measures ``load_rate`` (loads returned without conflict, per cycle) and ``store_rate`` (stores accepted, per cycle) over a window of random addresses that meet the condition, with no fills.
+In one bank, a load takes one array cycle and a drain two. Two loads to different banks and one store in every cycle need, in every bank, loads plus twice the drains at most one a cycle, before coalescing, and a bank's successive drains in different sets. With uniformly random banks this comes to 0.25 + 2 x 0.125 = 0.5 a cycle in each bank. The condition is not sufficient: a drain that has not had its two array cycles by the time its entry's age reaches 64 is due (Array arbitration) and takes those it still needs from loads, which return conflict. A store stream that stays in one bank, with no coalescing, runs at 0.5 a cycle, paced by ``lsu_st_ready``, when its successive drains fall in different sets. Drains of one set cannot overlap (Read-merge-write interlock), and the oldest entry drains first, so a younger entry of another set cannot use the free cycle, and a stream that takes the ways of one set in turn runs slower. The interface note (Careen-L1D interface, section Throughput) gives the bound within which the testbench's workload draws its addresses, and the rates of such streams and of random traffic. The workload measures ``load_rate`` (loads returned without conflict, per cycle) and ``store_rate`` (stores accepted, per cycle) over a window of random addresses drawn within that bound, with no fills.

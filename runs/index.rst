@@ -173,4 +173,5 @@ flat-14                       both       sign-off netlist +114.3    0         +1
 ci-10                         both       CI, 17 of 17     \-        \-        \-              \-        \-     \-           ci_time
 release-6                     l1d_bank   release bars     +79.9     0         +18.5 (FF)      \-        0      3,341.2      release_1_3
 release-6                     careen_l1d release bars     +118.8    0         +12.9 (FF)      \-        0      \-           release_1_3
+span-1                        careen_l1d RTL simulation   \-        \-        \-              \-        \-     \-           store_rates
 ============================= ========== ================ ========= ========= =============== ========= ====== ============ =============================

@@ -55,7 +55,19 @@ At 1.0 a cycle drains become due ahead of loads and ``lsu_st_ready`` falls. Over
 The span of the condition
 -------------------------
 
-The bench's workload keeps for every bank a debt of array cycles, which falls by one a cycle and takes a load or store only while it is at most 1. A copy of the workload test that printed the largest debt found 3 on seeds 1, 2 and 3, and never had to place a store outside that rule. Since the debt at the end of any n cycles bounds what was given beyond n, every bank got at most n + 3 array cycles of loads and stores in any n cycles, and the workload still ran at 2.000 and 1.000. The interface note gives the condition in that form.
+The bench's workload keeps for every bank a debt of array cycles, which falls by one a cycle and takes a load or store only while it is at most 1. A copy of the workload test that printed the largest debt found 3 on seeds 1, 2 and 3, and never had to place a store outside that rule. Since the debt at the end of any n cycles bounds what was given beyond n, every bank got at most n + 3 array cycles of loads and stores in any n cycles, and the workload still ran at 2.000 and 1.000. The interface note gives that bound as what the workload draws, not as a condition for full rate, which the next run shows it is not.
+
+A pattern within the bound
+--------------------------
+
+Run span-1 is ``make bench-run`` on the RTL of commit 3412814 with ``BENCH_TOP=careen_l1d_tb``, ``+test=span +seed=1`` and a scratch copy of ``tb/careen_l1d_tb.sv`` with one added test, which lay under ``/var/cache`` and is not kept in the tree. It fills every way of sets 0 to 63 and then offers, for 600 cycles, two 8-byte loads that hit and one 8-byte store in every cycle. Port 0 loads bank 2 in every cycle except cycles 98 and 99 of each 100, when it loads the bank after port 1's in the walk below. Port 1 walks banks 0, 1, 3, 4, 5, 6 and 7, one a cycle. Bank 2 takes one store at cycle 0 of each 100, in a new set each time, and the other stores walk the same seven banks three steps ahead of port 1, the set rising by one with each store. A script over the same sequence found at most n + 2 array cycles of loads and stores in any n cycles for bank 2 and n + 1 for the others.
+
+Every store was accepted in its cycle, and 12 of the 1,200 loads returned conflict, so the load rate was 1.980. A print added to the scratch copy showed which: in each 100 cycles, the two loads of port 0 accepted 65 and 68 cycles after the store to bank 2, and no other. Bank 2's only free array cycles, 98 and 99, come before its next store, so each drain waited until its entry's age reached 64 and then took its read and write cycles from port 0's loads. The bench printed ``BENCH PASS``, with its model allowing every conflict as one of a pending drain.
+
+::
+
+  FIGURE span_cycles 600 loads 1200 conflicts 12 stores 600 not_taken 0
+  FIGURE span_load_rate 1.980
 
 Not checked
 -----------
