@@ -73,7 +73,7 @@ shift  SS     7,625.77        7,625.8      38.51          38.5
 shift  FF     7,799.80        7,799.9      12.91          12.9
 ====== ====== =============== ============ ============== ===========
 
-Slacks are in ps. The flat figures are those of ``make checks`` in the same ``make signoff``. Until release 1.1 the reference came from a search of the project's own. On route-16 it chose another register (``u_bank5/...g_entry[4].set_q[0]``, 353.5 / 410.1 at SS) than the helper (``u_bank3/...g_entry[17].data_q[11]``, 352.7 / 410.9), whose midpoint lies within 0.1 ps of it, and the hand-off's setup slack at SS came out 1.62 ps off flat timing's, past the 1.0 ps that the hand-off allows. With the helper's choice route-16 came within 0.04 ps. On route-18 one register chosen for both corners, in a session with both loaded, left the FF setup slack 2.3 ps off flat timing's, which takes each corner's register in a session of its own, so the hand-off now does the same.
+Slacks are in ps. The flat figures are those of ``make checks`` in the same ``make signoff``. The reference must be the helper's own choice for each corner: another register whose midpoint lies within 0.1 ps of it, or one register taken for both corners in a session with both loaded, can leave the hand-off's slacks more than the 1.0 ps that the check allows off flat timing's (``runs/release_1_2.rst``, ``runs/release_1_3.rst``).
 
 The session runs in the layout tool's timer (``make handoff-timing``). Plain OpenSTA keeps one parasitic network for each driver, so a net across a bank's edge keeps only the SPEF read last and the clock reached the bank registers 45 to 160 ps early on route-12. An integrator's timer must join the two levels' parasitics across each bank's edge.
 
@@ -140,7 +140,7 @@ Power
 - The static IR drop is shared out as 1.0% in a bank and 2.0% at the top (``signoff/l1d_bank.limits.toml``, ``signoff/careen_l1d.limits.toml``), since the drops of the two levels add.
 - The bank's sign-off run of release 1.3 (signoff-57) measured 0.20% of 0.70 V with ideal supplies at its M6 pins, at 18.13 mW. The SRAMs count as 1.8 mW per 256x64 and 1.0 mW per 256x32.
 - The top's sign-off run of release 1.3 (route-18, signoff-58) measured 1.26% with ideal supplies at its M9 pin shapes, at 152.83 mW, of which the eight banks take 145.03 mW (18.13 mW each, from the bank's own run) and the top's own logic 7.80 mW. A bump map would move the feed points and raise the drop.
-- The top's own 7.80 mW lies 0.40 mW under release 1.1's target of 8.2 mW. It depends on the top's placement: the first layout of release 1.3, at release 1.2's settings, gave 8.54 mW (``runs/top_power_1_3.rst``). Release 1.1's own figure of 7.36 mW rested on an activity in which the inputs that the testbench's class writes never moved (``runs/top_power_1_2.rst``).
+- The top's own 7.80 mW lies 0.40 mW under its target of 8.2 mW. It depends on the top's placement, whose routability target *Careen-L1D floorplan* gives with its reason (section Flow).
 
 Scan
 ----

@@ -38,14 +38,12 @@ All figures come from the clean-checkout `make signoff` of commit 88359a1 (route
 
 SRAM timing, power and IR figures rest on the macros' typical-only views, with a 10% derate at SS and FF, and are estimates. The locked limits give each level a `cells` figure of twice its estimate (40,000 a bank and 24,000 at the top). It is a planning ceiling for the size check, because synthesis settings alone move a count by half, and the table above compares the counts with the requirements' own estimates. Each draw of the sign-off command's deck judges 36 of the bank's 120 windows and 278 of the top's 1,387. On release 1.3 only the default draws ran, and found no fault; a fault outside their windows would not be seen. runs/index.rst lists every run.
 
-The top's own power was 8.54 mW on the first layout of release 1.3's RTL with release 1.2's settings, over its share. The placer's routability rounds had spread the north strip's cells without relieving the edges at the centre cut, and a routability target of 0.8 in place of 0.65 brings it to 7.80 mW with less wire and better setup slack (`runs/top_power_1_3.rst`).
-
 ## Open items
 
 - The bank's synthesized netlist is proven against the RTL in two steps, through the placed netlist (`make equiv-bank` and `make equiv-placed-bank`). Directly against the RTL the equivalence checker finds no relation between the registers since the INJECT handshake registers keep their state across `rst_n` (tools/README.rst).
 - Top mutant 16 (the eviction data gate's enable held on) and bank mutant 90 (the store-way compare of `evict_clear`) are caught only by extra benches (`careen_l1d_reset_tb`, `l1d_bank_evict_tb`), which count for the mutants check but not at a release, where the level's own bench binds. Mutants 98 and 107 of the bank, which change only a RAM's idle pins or unused reads, were set aside by the command without proof.
 - The top's global route ends with 4 gcell edges over the reserved capacity after the repair (5 tracks), and the bank's first global route with 4, each with free tracks; the detailed routers leave no violation. The router calls these edges 'overflow' in its messages.
-- The top's own power at the routability target of 0.8 was measured on two draws of the placer at 0.75 and at 0.8 (7.73 to 7.85 mW); a later change to the top's placement or repair must measure it again.
+- The top's own power depends on its placement, which aims at 0.8 of the reserved routing capacity for the reason that [doc/floorplan.rst](doc/floorplan.rst) gives (section Flow). At that target it was measured on two draws of the placer at 0.75 and at 0.8 (7.73 to 7.85 mW, `runs/top_power_1_3.rst`); a later change to the top's placement or repair must measure it again.
 - The top's drop was judged with ideal supplies at all its M9 pin shapes (41 of VDD and 42 of VSS), since no bump map is given.
 - The deck judged only the default draws' windows on release 1.3 (36 of the bank's 120, 278 of the top's 1,387).
 - The hand-off SDC was checked in the layout tool's timer, which joins the two levels' SPEF across each bank's edge. Plain OpenSTA does not (`doc/integration.rst`).
@@ -89,8 +87,8 @@ The project needs the `signoff` command, the ASAP7 kit in `$FLOW_HOME/platforms/
 
 Release 1.3 is the code of commit 88359a1 (route-18), with a6a4f60 adding the figures that its release bars compare with. It is a new layout run of both levels; no ECO script or patch was retired, and the top's routed ECO stage runs in the build as before. From clean checkouts, `make signoff` of 88359a1 gave SIGNOFF PASS at both levels and the project's own checks passed, `make handoff` on those runs, with the hand-off rules of commit c55c98d, built every view of [doc/integration.rst](doc/integration.rst), and `make release` of a6a4f60 gave SIGNOFF PASS with the release bars at both levels (`runs/release_1_3.rst`). Later commits change the CI's bank equivalence job, the hand-off's clock references and documents, not the design. A clean-clone CI run of commit b6292d7 passed its 17 steps in 10.5 minutes (ci-10, `runs/ci_time.rst`).
 
-Release 1.2 is the code of commit 253ea4d (route-17), with 7fd5663 adding the figures that its release bars compare with. It replaces a first cut, route-16 (commit f07ee8b), which gave SIGNOFF PASS at both levels under `make signoff` but put the top's own power at 8.50 mW, over its share. From clean checkouts, `make signoff` of 253ea4d gave SIGNOFF PASS at both levels and the project's own checks passed, `make handoff` built every view of [doc/integration.rst](doc/integration.rst), and `make release` of 7fd5663 gave SIGNOFF PASS with the release bars at both levels (`runs/release_1_2.rst`). A clean-clone CI run (`make ci`) of commit 555260c, whose code is that of 253ea4d, passed its 17 steps in 9.8 minutes (ci-8, `runs/ci_time.rst`).
+Release 1.2 is the code of commit 253ea4d (route-17), with 7fd5663 adding the figures that its release bars compare with. From clean checkouts, `make signoff` of 253ea4d gave SIGNOFF PASS at both levels and the project's own checks passed, `make handoff` built every view of [doc/integration.rst](doc/integration.rst), and `make release` of 7fd5663 gave SIGNOFF PASS with the release bars at both levels (`runs/release_1_2.rst`). A clean-clone CI run (`make ci`) of commit 555260c, whose code is that of 253ea4d, passed its 17 steps in 9.8 minutes (ci-8, `runs/ci_time.rst`).
 
-Release 1.1 is the code of commit 7213a64. From a clean checkout, `make signoff` gave SIGNOFF PASS for the bank and SIGNOFF OPEN for the top, whose one open check was the command's gate simulation with its `tool:` reason, and `make release` failed at the top on that check alone (29 passed), which a release cannot leave open. Release 1.1 is therefore not signed off at the top (`runs/release_1_1.rst`). Its power figures rest on an activity in which the testbench's class-driven inputs never moved, as above.
+Release 1.1 is the code of commit 7213a64. From a clean checkout, `make signoff` gave SIGNOFF PASS for the bank and SIGNOFF OPEN for the top, whose one open check was the command's gate simulation with its `tool:` reason, and `make release` failed at the top on that check alone (29 passed), which a release cannot leave open. Release 1.1 is therefore not signed off at the top (`runs/release_1_1.rst`). Its power figures rest on an activity in which the testbench's class-driven inputs never moved (`runs/top_power_1_2.rst`).
 
 Release 1.0 is commit 9851da9. From a clean checkout of it, `make release` gave SIGNOFF PASS with the release bars at both levels, and `make handoff` built every view (`runs/release.rst`, `runs/reports/l1d_bank_release.txt`, `runs/reports/careen_l1d_release.txt`).
